@@ -100,7 +100,7 @@ Each bank holds 256 buckets of ``SLOTS`` = 4 slots. A signature lives in at most
 Verdict rules
 -------------
 
-Time. The timebase divides ``tb_clk`` by 32 into ticks of 102.4 ns. The coarse time is a 15-bit count that advances once every ``PRESCALE + 1`` ticks. It advances between 2 and 5 ``clk`` cycles after the ``tb_clk`` edge that ends the tick. Each probe takes one snapshot of the coarse time and of the age limit. The snapshot is taken at some cycle from the acceptance of the packet's last beat to 24 cycles later, and every compare made for the probe uses it.
+Time. The timebase divides ``tb_clk`` by 32 into ticks of 102.4 ns. The coarse time is a 15-bit count that advances once every ``PRESCALE + 1`` ticks. It advances between 2 and 5 ``clk`` cycles after the ``tb_clk`` edge that ends the tick. Each probe takes one snapshot of the coarse time and of the age limit. The snapshot is taken at some cycle from the acceptance of the packet's last beat to 32 cycles later, and every compare made for the probe uses it.
 
 Age. An entry carries the stamp of the probe that inserted it. Its age for a probe is ``(snapshot time - stamp) mod 2^15``, and it is fresh when the age is at most the snapshot's age limit. Moving an entry between banks or through the stash keeps its stamp. A duplicate does not rewrite the entry, so the age runs from the first sighting.
 
@@ -186,7 +186,7 @@ stash full (16, or 12 in revision B)             the insert is dropped and the w
 Resets
 ------
 
-Core reset alone. Within 6 ``clk`` cycles of ``rst_n`` falling, ``hdr_ready`` and ``vrd_valid`` are low, and they stay low while ``rst_n`` is low. Packets accepted before then get no word, and words not yet taken are lost. After ``rst_n`` rises, the block clears the table (256 cycles) and the profiles (64 cycles), and raises ``hdr_ready`` within 400 cycles. The registers and counters take their reset values, the coarse time restarts at zero, and every profile is zero. The timebase runs on. A packet in the first cycle in which ``hdr_ready`` is high is accepted and answered like any other.
+Core reset alone. ``hdr_ready`` is low within 6 ``clk`` cycles of ``rst_n`` falling and ``vrd_valid`` within 7, and both stay low while ``rst_n`` is low. Packets accepted before then get no word, and words not yet taken are lost. After ``rst_n`` rises, the block clears the table (256 cycles) and the profiles (64 cycles), and raises ``hdr_ready`` within 400 cycles. The registers and counters take their reset values, the coarse time restarts at zero, and every profile is zero. The timebase runs on. A packet in the first cycle in which ``hdr_ready`` is high is accepted and answered like any other.
 
 A core reset between the two beats of a packet leaves the far side to present beat 1 first. That beat, with ``hdr_last`` high, is a misframed packet of one beat and gets one word with misframed high.
 
@@ -197,7 +197,7 @@ Both resets together act as each alone.
 Throughput and latency
 ----------------------
 
-With ``vrd_ready`` high, the block accepts a well-framed probe every two cycles and sustains that rate with every probe missing and inserting, up to 90% table occupancy. Its word is offered at most 40 cycles after the last beat was accepted. The block holds 16 credits, so at most 16 packets are accepted and not yet answered. When ``vrd_ready`` is low, the input stops once 16 words are waiting.
+With ``vrd_ready`` high, the block accepts a well-framed probe every two cycles and sustains that rate with every probe missing and inserting, up to 90% table occupancy. Its word is offered at most 48 cycles after the last beat was accepted, and a probe that follows a configuration packet may wait for it as well. The block holds 16 credits, so at most 16 packets are accepted and not yet answered. When ``vrd_ready`` is low, the input stops once 16 words are waiting.
 
 Scan
 ----
