@@ -133,7 +133,7 @@ opcode name            fields                                       word returne
 other  none                                                         zero
 ====== =============== ============================================ =========================================
 
-A table entry is ``{valid, stamp[14:0], signature[47:0]}`` with valid in bit 63. A slot read returns the slot's content at the time of the read, whichever way the insert engine and the scrubber have moved entries, so it is exact only in an idle table. A slot read of a slot number at or above ``SLOTS`` returns zero.
+A table entry is ``{valid, stamp[14:0], signature[47:0]}`` with valid in bit 63. A slot read returns the slot's content at the time of the read, whichever way the insert engine and the scrubber have moved entries, so it is exact only in an idle table. Every clear (reset, flush or scrub) writes a zero entry, so a cleared slot reads zero. A slot read of a slot number at or above ``SLOTS`` returns zero.
 
 Flush. A flush clears every bucket of every bank, the stash, the recent writes and every running chain. Every packet accepted after the flush is checked against an empty table. From the acceptance of the flush packet's last beat until the clear has finished, ``hdr_ready`` is low. The clear takes about 260 cycles. The flush word leaves once the clear has finished, after the words of every packet ahead of it.
 
@@ -162,7 +162,7 @@ address name        access reset      meaning
 
 The counters are 32 bits wide, wrap, and are cleared only by a core reset. PACKETS, DUPLICATES, INSERTS and DROPS are exact in packet order. TIME, STASH_LEVEL, STASH_INS and KICKS follow the background work of the engine, so their value at a read is a snapshot.
 
-STATUS bits are sticky. A read returns them and clears them. The drop and framing bits belong to packets, so a read reports exactly the events of the packets accepted before it. Where a set and the read's clear fall in the same cycle, the set wins and the bit reads one at the next read. Bits 31:2 read zero in revision A.
+STATUS bits are sticky. A read returns them and clears them. The drop and framing bits belong to packets, so a read reports exactly the events of the packets accepted before it. Where a set and the read's clear fall in the same cycle, the set wins and the bit reads one at the next read. Bits 31:2 read zero in revision A. Revision B adds bit 2, set whenever an insert chain reaches its eighth kick, sticky and read-and-clear like the others.
 
 Where requests meet
 -------------------
