@@ -175,6 +175,7 @@ two signatures in one bucket                     independent: each slot holds on
                                                  sends the insert to another bank or to the stash
 kick, scrub or clear against a probe             not visible: every decision sees every write issued before it
 age-limit or CONTROL write in traffic            applies from the next packet in acceptance order
+PRESCALE write                                   applies from the next advance of the coarse time
 profile write in traffic                         applies from the next packet in acceptance order
 status read against a drop or framing event      events of earlier packets are read and cleared; later ones stay
 flush in traffic                                 earlier packets answered against the old table, later ones against
@@ -190,7 +191,7 @@ Core reset alone. ``hdr_ready`` is low within 6 ``clk`` cycles of ``rst_n`` fall
 
 A core reset between the two beats of a packet leaves the far side to present beat 1 first. That beat, with ``hdr_last`` high, is a misframed packet of one beat and gets one word with misframed high.
 
-Timebase reset alone. The ticks stop while ``tb_rst_n`` is low, and the coarse time holds, except that it can advance once as the reset takes hold. After ``tb_rst_n`` rises, ticks restart with a full tick. Traffic and the table are not disturbed.
+Timebase reset alone. The ticks stop while ``tb_rst_n`` is low, and the coarse time holds. It can still advance twice as the reset takes hold: once for a tick that ended in the synchronizer's two cycles, and once because the toggle is forced back to zero. After ``tb_rst_n`` rises, ticks restart with a full tick. Traffic and the table are not disturbed.
 
 Both resets together act as each alone.
 
@@ -218,7 +219,7 @@ Every flop is a scan flop with only an inverted output, so each chain inverts th
 Partition interfaces
 --------------------
 
-These ports are internal to the block and registered on the partition side.
+These ports are internal to the block and registered on the partition side. Widths are given for ``SLOTS`` = 4, and every slot mask and slot number scales with ``SLOTS``.
 
 ``ddf_sig`` takes the header ports directly and passes one result a packet to the top:
 

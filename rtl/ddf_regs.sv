@@ -10,7 +10,9 @@ module ddf_regs
   input  logic                  access_valid,
   input  logic                  access_write,
   input  logic [7:0]            access_address,
-  input  logic [31:0]           access_wdata,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]           access_wdata,     // no register is wider than 14 bits
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]           access_rdata,     // the cycle after access_valid
 
   // SETTINGS
@@ -30,7 +32,117 @@ module ddf_regs
   input  logic                  count_kick,
   input  logic                  count_drop,
   input  logic                  set_framing_error,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                  chain_limit      // OR of the chains' eighth kicks, unused until revision B
+  /* verilator lint_on UNUSEDSIGNAL */
 );
+
+  // SETTINGS
+  logic setting_write;
+
+  assign setting_write = access_valid & access_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filter_enable <= 1'b1;
+      age_limit <= LIMIT_BITS'(1000);
+      prescale <= '0;
+    end else if (setting_write) begin
+      if (access_address == REG_CONTROL)
+        filter_enable <= access_wdata[0];
+      if (access_address == REG_AGE_LIMIT)
+        age_limit <= access_wdata[LIMIT_BITS-1:0];
+      if (access_address == REG_PRESCALE)
+        prescale <= access_wdata[7:0];
+    end
+  end
+
+  // STATUS
+  // The read strobe is kept as a named net on one cell, because revision B
+  // adds a sticky chain-limit bit (bit 2) in spare cells and clears it with
+  // this net.
+  logic       status_read_raw;
+  logic       status_read;
+  logic [1:0] status;
+
+  assign status_read_raw = access_valid & ~access_write & (access_address == REG_STATUS);
+
+  ddf_keep u_keep_status_read (
+    .in  (status_read_raw),
+    .out (status_read)
+  );
+
+  // a set in the cycle of the read's clear wins
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      status <= '0;
+    else
+      status <= {set_framing_error, count_drop} | (status & ~{2{status_read}});
+  end
+
+  // COUNTERS
+  localparam int COUNTERS = 6;
+
+  logic [COUNTERS-1:0]        count_event;
+  logic [COUNTERS-1:0][31:0]  counter;
+
+  assign count_event = {count_drop, count_kick, count_stash_insert, count_insert, count_duplicate, count_packet};
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic        counter_clk;
+    logic [31:0] count;
+
+    ddf_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (count_event[i] | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      if (!rst_n)
+        count <= '0;
+      else
+        count <= count + 1'b1;
+    end
+
+    assign counter[i] = count;
+  end
+
+  // READ DATA
+  logic [31:0] read_value;
+  logic        rdata_clk;
+
+  always_comb begin
+    read_value = '0;
+    if (!access_write) begin
+      case (access_address)
+        REG_ID:            read_value = DESIGN_ID;
+        REG_CONTROL:       read_value = {31'd0, filter_enable};
+        REG_AGE_LIMIT:     read_value = 32'(age_limit);
+        REG_PRESCALE:      read_value = 32'(prescale);
+        REG_STATUS:        read_value = 32'(status);
+        REG_TIME:          read_value = 32'(now);
+        REG_STASH_LEVEL:   read_value = 32'(stash_level);
+        REG_PACKETS:       read_value = counter[0];
+        REG_DUPLICATES:    read_value = counter[1];
+        REG_INSERTS:       read_value = counter[2];
+        REG_STASH_INSERTS: read_value = counter[3];
+        REG_KICKS:         read_value = counter[4];
+        REG_DROPS:         read_value = counter[5];
+        default:           read_value = '0;
+      endcase
+    end
+  end
+
+  ddf_clock_gate u_gate_rdata (
+    .clk     (clk),
+    .enable  (access_valid | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk)
+    access_rdata <= read_value;
 
 endmodule
