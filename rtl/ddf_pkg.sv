@@ -12,7 +12,6 @@ package ddf_pkg;
   localparam int ENTRY_BITS = 64;
   localparam int WINDOW_BITS = 512;
   localparam int BEAT_BITS = 256;
-  localparam int PROFILES = 64;
   localparam int STASH_ENTRIES = 16;
   localparam int CHAINS = 4;
   localparam int KICK_LIMIT = 8;

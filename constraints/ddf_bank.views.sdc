@@ -1,0 +1,2 @@
+set ::timing_views 1
+source constraints/ddf_bank.func.sdc

@@ -1,0 +1,2 @@
+set ::timing_views 1
+source constraints/ddf_sig.func.sdc

@@ -1,0 +1,100 @@
+{
+  "top": "ddf_top",
+  "files": [
+    "rtl/ddf_pkg.sv",
+    "rtl/ddf_arbiter.sv",
+    "rtl/ddf_bank.sv",
+    "rtl/ddf_bank_compare.sv",
+    "rtl/ddf_capture.sv",
+    "rtl/ddf_clock_gate.sv",
+    "rtl/ddf_coarse_time.sv",
+    "rtl/ddf_decision.sv",
+    "rtl/ddf_engine.sv",
+    "rtl/ddf_keep.sv",
+    "rtl/ddf_packet_queue.sv",
+    "rtl/ddf_recent_writes.sv",
+    "rtl/ddf_regs.sv",
+    "rtl/ddf_reset_tree.sv",
+    "rtl/ddf_scrubber.sv",
+    "rtl/ddf_sequencer.sv",
+    "rtl/ddf_sig.sv",
+    "rtl/ddf_sig_hash.sv",
+    "rtl/ddf_sram_256x64.sv",
+    "rtl/ddf_sram_64x256.sv",
+    "rtl/ddf_stash.sv",
+    "rtl/ddf_sync.sv",
+    "rtl/ddf_timebase.sv",
+    "rtl/ddf_top.sv",
+    "rtl/ddf_verdict_fifo.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.84,
+      "target_ns": 0.84
+    },
+    {
+      "port": "tb_clk",
+      "period_ns": 3.2,
+      "target_ns": 3.2
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "tb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ddf_tb",
+    "files": [
+      "tb/ddf_tb_pkg.sv",
+      "tb/ddf_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke",
+      "+test=collide",
+      "+test=config",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_timebase",
+      "+test=reset_min",
+      "+test=ages",
+      "+test=framing",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ddf_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "ddf_bank",
+    "ddf_sig"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ddf_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_packets_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

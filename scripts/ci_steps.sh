@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+set -u
+
+threads=${THREADS:-4}
+levels="ddf_bank ddf_sig ddf_top"
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+# Every step runs even after a failure, so one landing shows all that is broken.
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -n 25 "$log"
+    echo "FAIL $name ($((SECONDS - start)) s, log in $log)"
+  fi
+}
+
+# SOURCES
+step rtl-lint make rtl-lint
+for level in $levels; do
+  step bench-$level signoff run signoff/$level.toml --only lock,design,bench -j "$threads" --out build/ci/signoff_$level
+done
+
+# SYNTHESIS AND PLACEMENT
+step synth make synth THREADS="$threads"
+
+# The bank's global placement stops on SDC messages, unconstrained endpoints, illegal macros and open supplies,
+# and its report is then held to the floorplan and scan targets.
+step place-global-ddf_bank make pnr-ci THREADS="$threads" PNR_THREADS="$threads"
+
+# EARLY CONSTRAINT CHECKS
+for level in $levels; do
+  step early-$level make early-$level THREADS="$threads"
+done
+
+if [ $failed -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
