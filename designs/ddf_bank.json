@@ -59,9 +59,12 @@
       "+test=reset_min",
       "+test=ages",
       "+test=framing",
-      "+test=workload"
+      "+test=workload",
+      "+test=readback",
+      "+test=stash"
     ],
-    "instance": "dut.u_bank0"
+    "instance": "dut.u_bank0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ddf_model.py",

@@ -59,9 +59,12 @@
       "+test=reset_min",
       "+test=ages",
       "+test=framing",
-      "+test=workload"
+      "+test=workload",
+      "+test=readback",
+      "+test=stash"
     ],
-    "instance": "dut.u_sig"
+    "instance": "dut.u_sig",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ddf_model.py",

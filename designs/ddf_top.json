@@ -71,8 +71,11 @@
       "+test=reset_min",
       "+test=ages",
       "+test=framing",
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=readback",
+      "+test=stash"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ddf_model.py",
