@@ -100,7 +100,7 @@ Each bank holds 256 buckets of ``SLOTS`` = 4 slots. A signature lives in at most
 Verdict rules
 -------------
 
-Time. The timebase divides ``tb_clk`` by 32 into ticks of 102.4 ns. The coarse time is a 15-bit count that advances once every ``PRESCALE + 1`` ticks. It advances between 2 and 5 ``clk`` cycles after the ``tb_clk`` edge that ends the tick. Each probe takes one snapshot of the coarse time and of the age limit. The snapshot is taken at some cycle from the acceptance of the packet's last beat to 32 cycles later, and every compare made for the probe uses it.
+Time. The timebase divides ``tb_clk`` by 32 into ticks of 102.4 ns. The coarse time is a 15-bit count that advances once every ``PRESCALE + 1`` ticks. It advances between 2 and 5 ``clk`` cycles after the ``tb_clk`` edge that ends the tick. Each probe takes one snapshot of the coarse time and of the age limit. The snapshot is taken at some cycle from the acceptance of the packet's last beat to 32 cycles later, plus 8 cycles for every configuration packet accepted ahead of it and not yet answered, and every compare made for the probe uses it. Snapshots never decrease in acceptance order.
 
 Age. An entry carries the stamp of the probe that inserted it. Its age for a probe is ``(snapshot time - stamp) mod 2^15``, and it is fresh when the age is at most the snapshot's age limit. Moving an entry between banks or through the stash keeps its stamp. A duplicate does not rewrite the entry, so the age runs from the first sighting.
 

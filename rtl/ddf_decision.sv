@@ -1,0 +1,305 @@
+// Probe pipeline from issue to verdict: duplicate test, slot choice and new-insert write.
+module ddf_decision
+  import ddf_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  // ISSUE, registered here as T0
+  input  logic                                  issue_valid,
+  input  logic [1:0]                            issue_kind,
+  input  logic [31:0]                           issue_word,        // tag of a probe, or the finished word
+
+  // T0 REQUEST, from the issue registers
+  input  logic [SIG_BITS-1:0]                   t0_sig,
+  input  logic [BANKS-1:0][INDEX_BITS-1:0]      t0_index,
+  input  logic [STAMP_BITS-1:0]                 t0_now,
+  input  logic [LIMIT_BITS-1:0]                 t0_limit,
+
+  // STASH
+  input  logic                                  stash_seen,        // T2
+  input  logic                                  stash_full,
+  output logic                                  stash_insert_next, // in the coming odd slot
+  output logic                                  bank_taken_next,   // the new-insert write needs the engine's bank
+  output logic                                  stash_insert,      // T7
+  output logic [SIG_BITS-1:0]                   stash_insert_sig,
+  output logic [STAMP_BITS-1:0]                 stash_insert_stamp,
+
+  // ENGINE
+  input  logic [BANKS-1:0]                      engine_write_bank,  // the engine's write in the coming odd slot
+  input  logic                                  swap,
+  input  logic [SIG_BITS-1:0]                   swap_sig,
+  input  logic [STAMP_BITS-1:0]                 swap_stamp,
+
+  // RESPONSES, T5
+  input  logic [BANKS-1:0]                      response_valid,
+  input  logic [BANKS-1:0][SLOTS-1:0]           response_hit,
+  input  logic [BANKS-1:0][SLOTS-1:0]           response_live,
+
+  // RECENT WRITES, T5
+  output logic [BANKS-1:0][INDEX_BITS-1:0]      named_index,
+  input  logic [BANKS-1:0][SLOTS-1:0]           named,
+
+  // ISSUE REGISTERS
+  input  logic [BANKS-1:0]                      issued_new_insert,
+  input  logic [BANKS-1:0]                      read_current,
+  input  logic [BANKS-1:0][INDEX_BITS-1:0]      read_current_index,
+
+  // NEW-INSERT WRITE, to the issue registers for T7
+  output logic [BANKS-1:0]                      write_bank,
+  output logic [INDEX_BITS-1:0]                 write_index,
+  output logic [SLOTS-1:0]                      write_slot,
+  output logic [ENTRY_BITS-1:0]                 write_entry,
+  output logic [SLOTS-1:0]                      write_near,
+  output logic [SLOTS-1:0]                      write_far,
+
+  // VERDICT AND EVENTS, T7
+  output logic                                  push,
+  output logic [31:0]                           push_word,
+  output logic                                  count_packet,
+  output logic                                  count_duplicate,
+  output logic                                  count_insert,
+  output logic                                  count_stash_insert,
+  output logic                                  count_drop,
+  output logic                                  set_framing_error,
+  output logic                                  busy              // a packet is between T0 and T7
+);
+
+  localparam logic [1:0] KIND_PROBE = 2'd0;
+  localparam logic [1:0] KIND_MISFRAMED = 2'd3;
+
+  // STAGE REGISTERS
+  // Stage k holds the packet issued k cycles ago. Probes sit only in even
+  // stages in even cycles, so the odd stages meet the odd write slots.
+  logic [7:0]                                valid;
+  logic [7:0][1:0]                           kind;
+  logic [6:0][31:0]                          word;
+  logic [6:1][SIG_BITS-1:0]                  sig;
+  logic [6:1][BANKS-1:0][INDEX_BITS-1:0]     index;
+  logic [6:1][STAMP_BITS-1:0]                now;
+  logic [5:1][LIMIT_BITS-1:0]                limit;
+  logic [5:1][2:0]                           pair;    // T0 match with the probes then at T6, T4 and T2
+  logic [6:2]                                duplicate;
+
+  logic [7:0] probe;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++)
+      probe[k] = valid[k] & (kind[k] == KIND_PROBE);
+  end
+
+  // T0 PAIR COMPARES
+  // A new entry of one of the three probes ahead is written after this
+  // probe's bank read or stash compare, so it is found here instead. Those
+  // probes are at T2, T4 and T6 now, and their verdicts are known by the
+  // time this probe passes T5, T3 and T1.
+  logic [2:0] pair_t0;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++)
+      pair_t0[j] = probe[6 - 2 * j] & (sig[6 - 2 * j] == t0_sig)
+                   & is_fresh(t0_now, now[6 - 2 * j], t0_limit);
+  end
+
+  // IN-FLIGHT VICTIMS
+  // A victim swapped into the stash after this probe's T0 compare is
+  // matched here, in the odd cycle of the swap.
+  logic [2:0] swapped;    // probes at T1, T3 and T5
+
+  always_comb begin
+    for (int j = 0; j < 3; j++)
+      swapped[j] = swap & (swap_sig == sig[2 * j + 1]) & is_fresh(now[2 * j + 1], swap_stamp, limit[2 * j + 1]);
+  end
+
+  // T7 RESULT
+  logic        recorded7;    // the probe at T7 was new and is now held
+  logic [2:0]  pair_hit;     // probes at T1, T3 and T5
+
+  assign pair_hit[0] = pair[1][0] & recorded7;
+  assign pair_hit[1] = pair[3][1] & recorded7;
+  assign pair_hit[2] = pair[5][2] & recorded7;
+
+  // D1 AT T5
+  logic [BANKS-1:0][SLOTS-1:0] free5;
+  logic [BANKS-1:0][2:0]       free_count5;
+  logic [BANKS-1:0]            far5;
+  logic                        hit5;
+
+  assign named_index = index[5];
+  assign hit5 = response_hit != '0;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      free5[b] = ~response_live[b] & ~named[b];
+      free_count5[b] = '0;
+      for (int s = 0; s < SLOTS; s++)
+        free_count5[b] = free_count5[b] + 3'(free5[b][s]);
+      far5[b] = read_current[b] & (read_current_index[b] == index[5][b]);
+    end
+  end
+
+  logic [BANKS-1:0][SLOTS-1:0] free6;
+  logic [BANKS-1:0][2:0]       free_count6;
+  logic [BANKS-1:0]            far6;
+
+  always_ff @(posedge clk) begin
+    free6 <= free5;
+    free_count6 <= free_count5;
+    far6 <= far5;
+  end
+
+  // PIPELINE
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      valid <= '0;
+    else
+      valid <= {valid[6:0], issue_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    kind <= {kind[6:0], issue_kind};
+    word <= {word[5:0], issue_word};
+    sig <= {sig[5:1], t0_sig};
+    index <= {index[5:1], t0_index};
+    now <= {now[5:1], t0_now};
+    limit <= {limit[4:1], t0_limit};
+    pair <= {pair[4:1], pair_t0};
+    duplicate[2] <= pair_hit[0] | swapped[0];
+    duplicate[3] <= duplicate[2] | stash_seen;
+    duplicate[4] <= duplicate[3] | pair_hit[1] | swapped[1];
+    duplicate[5] <= duplicate[4];
+    duplicate[6] <= duplicate[5] | pair_hit[2] | swapped[2] | hit5;
+  end
+
+  // D2 AT T6: BANK WITH THE MOST FREE SLOTS
+  // The bank of the engine's write in the same slot is passed over while
+  // another bank has a free slot. The new-insert write would win that
+  // bank and cancel the engine's step, which cost about a quarter of all
+  // kicks and placements at 90% occupancy. Ties go to the lowest bank.
+  // Both choices are made in parallel and the avoiding one is taken when
+  // it finds a bank, which keeps the engine's bank off the start of D2.
+  logic [BANKS-1:0]      has_free;
+  logic [BANKS-1:0][2:0] avoid_count;
+  logic [BANKS-1:0]      wins_all;
+  logic [BANKS-1:0]      wins_avoid;
+  logic [BANKS-1:0]      wins;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      has_free[b] = free_count6[b] != '0;
+      avoid_count[b] = engine_write_bank[b] ? '0 : free_count6[b];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      wins_all[b] = has_free[b];
+      wins_avoid[b] = avoid_count[b] != '0;
+      for (int j = 0; j < BANKS; j++) begin
+        if (j < b && free_count6[j] >= free_count6[b])
+          wins_all[b] = 1'b0;
+        if (j > b && free_count6[j] > free_count6[b])
+          wins_all[b] = 1'b0;
+        if (j < b && avoid_count[j] >= avoid_count[b])
+          wins_avoid[b] = 1'b0;
+        if (j > b && avoid_count[j] > avoid_count[b])
+          wins_avoid[b] = 1'b0;
+      end
+    end
+    wins = (wins_avoid != '0) ? wins_avoid : wins_all;
+  end
+
+  // lowest free slot of each bank
+  logic [BANKS-1:0][SLOTS-1:0] first_free;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      first_free[b] = '0;
+      for (int s = SLOTS - 1; s >= 0; s--)
+        if (free6[b][s])
+          first_free[b] = SLOTS'(1) << s;
+    end
+  end
+
+  // D2 OUTCOME
+  logic new6;
+  logic insert6;
+  logic to_stash6;
+  logic drop6;
+
+  // A new entry that finds no free slot is known from registers early in
+  // D2, so the engine can keep its kick out of the stash's write slot.
+  logic any_free6;
+
+  assign any_free6 = has_free != '0;
+  assign new6 = probe[6] & ~duplicate[6];
+  assign insert6 = new6 & any_free6;
+  assign to_stash6 = new6 & ~any_free6 & ~stash_full;
+  assign drop6 = new6 & ~any_free6 & stash_full;
+  assign stash_insert_next = to_stash6;
+  assign bank_taken_next = new6 & (engine_write_bank != '0) & (has_free == engine_write_bank);
+
+  logic [BANKS-1:0] near6;
+
+  always_comb begin
+    write_slot = '0;
+    write_index = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      near6[b] = read_current[b] & (read_current_index[b] == index[6][b]);
+      if (wins[b]) begin
+        write_slot = write_slot | first_free[b];
+        write_index = write_index | index[6][b];
+      end
+    end
+  end
+
+  assign write_bank = wins & {BANKS{insert6}};
+  assign write_entry = {1'b1, now[6], sig[6]};
+  assign write_near = write_slot & {SLOTS{(wins & near6) != '0}};
+  assign write_far = write_slot & {SLOTS{(wins & far6) != '0}};
+
+  logic [31:0] word6;
+
+  assign word6 = probe[6] ? {duplicate[6], duplicate[6] | insert6 | to_stash6, 14'd0, word[6][15:0]}
+                          : word[6];
+
+  // T7 REGISTERS
+  logic duplicate7;
+  logic insert7;
+  logic to_stash7;
+  logic drop7;
+
+  always_ff @(posedge clk) begin
+    push_word <= word6;
+    duplicate7 <= probe[6] & duplicate[6];
+    insert7 <= insert6;
+    to_stash7 <= to_stash6;
+    drop7 <= drop6;
+    stash_insert_sig <= sig[6];
+    stash_insert_stamp <= now[6];
+  end
+
+  assign push = valid[7];
+  assign recorded7 = valid[7] & (insert7 | to_stash7);
+  assign stash_insert = valid[7] & to_stash7;
+  assign count_packet = probe[7];
+  assign count_duplicate = valid[7] & duplicate7;
+  assign count_insert = recorded7;
+  assign count_stash_insert = stash_insert;
+  assign count_drop = valid[7] & drop7;
+  assign set_framing_error = valid[7] & (kind[7] == KIND_MISFRAMED);
+  assign busy = valid != '0;
+
+  // ASSERTIONS
+  // A probe's new-insert write is in the issue registers seven cycles after
+  // its read, so it reaches the macro within ten cycles of the read.
+  always_ff @(posedge clk) begin
+    if (rst_n && probe[5])
+      assert (response_valid == '1);
+    if (rst_n && valid[7] && insert7)
+      assert (issued_new_insert != '0);
+    if (rst_n && issued_new_insert != '0)
+      assert (valid[7] && insert7);
+  end
+
+endmodule
