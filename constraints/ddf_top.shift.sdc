@@ -41,6 +41,8 @@ set_output_delay {*}$timebase -min 0 [get_ports {scan_out[2]}]
 
 # RESET PINS
 # rst_n and tb_rst_n are asynchronous at the pins and each enters a two-flop synchronizer, so they get a one-period bound and no hold check.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock tb_clk [get_ports tb_rst_n]
 set_max_delay 840 -ignore_clock_latency -from [get_ports {rst_n tb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n tb_rst_n}]
 
