@@ -1,0 +1,56 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# PHYSICAL VIEWS
+# A stage that starts from a database already carries them.
+if {[[ord::get_db] getTech] == "NULL"} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  if {[info exists ::env(PARTITION_LEFS)]} {
+    foreach lef $::env(PARTITION_LEFS) {
+      read_lef $lef
+    }
+  }
+}
+
+# LIBERTY
+# The kit's sequential views raise STA-1212 on an output timing group.
+suppress_message STA 1212
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+foreach lib [concat $::env(${corner}_PLAIN_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+if {[info exists ::env(PARTITION_LIBS)]} {
+  foreach lib $::env(PARTITION_LIBS) {
+    read_liberty $lib
+  }
+}
+
+# CONSTRAINTS
+# Any message that reading the SDC prints is taken as a fault, so a
+# constraint that matches nothing stops the stage.
+proc read_constraints {sdc} {
+  tee -variable sdc_log [list read_sdc $sdc]
+  set faults [regexp -all -inline -line {^\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $sdc_log]
+  if {[llength $faults] > 0} {
+    foreach line $faults {
+      puts "SDC FAULT: $line"
+    }
+    error "[llength $faults] messages while reading $sdc"
+  }
+}
+
+# PARASITIC ESTIMATES
+# Only a linked design takes them, so the floorplan stage, which starts
+# from the netlist, goes without.
+if {[ord::get_db_block] != "NULL"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # The platform has no resistance on M8 and M9, which stops any drop
+  # analysis with PSM-0021. These are the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}

@@ -1,0 +1,85 @@
+source flow/common.tcl
+read_verilog $::env(NETLIST)
+link_design $level
+source flow/scan_swap.tcl
+
+# SIZE
+# The two mask macros face each other across an escape band for their 521
+# pins each. Width is set by the pair, height by the cell area at the
+# target utilization, with 15% of the scan netlist's area kept for the
+# scan_en tree, the clock tree, hold buffers at the macro inputs and timing
+# repair.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macros {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] == "fakeram7_64x256"} {
+    lappend macros [list [$inst getName] $inst]
+    set macro_width [expr {[$master getWidth] / double($dbu)}]
+    set macro_height [expr {[$master getHeight] / double($dbu)}]
+  } elseif {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set macros [lsort -dictionary -index 0 $macros]
+
+set target_utilization 0.46
+set allowance 0.15
+set planned_area [expr {$cell_area * (1.0 + $allowance)}]
+set site_width 0.054
+set row_height 0.27
+set escape_band 18.0
+set halo 1.0
+set edge_margin 0.54
+
+set core_width [expr {ceil((2 * $macro_width + $escape_band) / $site_width) * $site_width}]
+set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
+set core_height [expr {($planned_area / $target_utilization + $macro_area) / $core_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+puts [format "signature outline: cells %.1f um2 (planned %.1f), core %.2f x %.2f um" \
+  $cell_area $planned_area $core_width $core_height]
+
+# FLOORPLAN
+set die_width [expr {$core_width + 2 * $edge_margin}]
+set die_height [expr {$core_height + 2 * $edge_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $edge_margin $edge_margin [expr {$edge_margin + $core_width}] [expr {$edge_margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# MASK MACROS
+# Flush with the north edge and the west and east core edges. The west one
+# is mirrored so both pin edges face the band.
+set macro_y [expr {$edge_margin + $core_height - $macro_height}]
+set placements [list \
+  MY $edge_margin \
+  R0 [expr {$edge_margin + $core_width - $macro_width}]]
+foreach entry $macros {orientation x} $placements {
+  set inst [lindex $entry 1]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($macro_y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# TAPS AND KEEP-OUTS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+# PINS
+# Header pins face the parser on the west edge. Results and credits leave
+# east below the macros, toward the top's decision logic. Clock, reset and
+# scan sit east beside the macros, nearest the top's clock root.
+set below_macros [expr {$macro_y - $halo}]
+set_io_pin_constraint -pin_names [get_ports hdr_*] -region left:*
+set_io_pin_constraint -pin_names [concat [get_ports pkt_*] [get_ports crd_*]] -region right:0-$below_macros
+set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_*}] -region right:$below_macros-$die_height
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# SETTINGS KEPT FOR THE CHECKS
+odb::dbDoubleProperty_create $block target_utilization $target_utilization
+odb::dbDoubleProperty_create $block halo $halo
+odb::dbDoubleProperty_create $block planned_cell_area $planned_area
+
+write_db $build_dir/2_floorplan.odb

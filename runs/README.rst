@@ -1,0 +1,17 @@
+Runs
+====
+
+One row for each run of the physical flow that was kept or that decided something. Slack is setup slack at SS 0.63 V 100 C with the SDC's 5% derates and 25 ps uncertainty, on ideal clocks and placement estimates of the wires. The SRAM views are typical only and the top reads its partitions from abstracts of their placed state, so every figure is an estimate. Hold, overflow and DRC are left blank until the flow reaches the clock tree and routing.
+
+============================ ======== ================== ======= ========== ==== ======== === ============= ===============================
+run                          level    stage reached      WNS ps  TNS ps     hold overflow DRC cell area um2 record
+============================ ======== ================== ======= ========== ==== ======== === ============= ===============================
+sig placement, first         ddf_sig  global placement   crashed crashed                                    ddf_sig_place_crash.rst
+sig placement                ddf_sig  detailed placement +17.2   0                            2280.2        ddf_sig_place_crash.rst
+bank placement               ddf_bank detailed placement +65.3   0                            475.0
+bank CI stop                 ddf_bank legalized global   +65.3   0                            475.0
+top grid, first              ddf_top  power grid         failed                                             ddf_top_pdn_reserved_tracks.rst
+top placement, first         ddf_top  detailed placement -171.7  -116,717.6                   4448.8        ddf_top_place.rst
+top placement, second        ddf_top  detailed placement -183.0  -138,133.0                   4472.7        ddf_top_place.rst
+top placement, committed SDC ddf_top  detailed placement -183.0  -138,133.0                   4472.7        ddf_top_place.rst
+============================ ======== ================== ======= ========== ==== ======== === ============= ===============================
