@@ -51,6 +51,8 @@ module ddf_arbiter
   output logic [BANKS-1:0][SLOTS-1:0]           req_forward_far,
   output logic [STAMP_BITS-1:0]                 age_now,
   output logic [LIMIT_BITS-1:0]                 age_limit,
+  output logic [STAMP_BITS-1:0]                 age_start,        // age_now - age_limit, the oldest fresh stamp
+  output logic                                  age_wraps,        // the fresh window wraps through zero
 
   // WHAT WAS ISSUED
   output logic [BANKS-1:0]                      issued_engine_write,
@@ -80,10 +82,13 @@ module ddf_arbiter
 
   // TIME SNAPSHOT
   // Every request issued in a cycle carries the same snapshot, and a probe
-  // keeps it for all of its compares.
+  // keeps it for all of its compares. The start of its fresh window is
+  // registered with it, so no stamp compare waits for a subtraction.
   always_ff @(posedge clk) begin
     age_now <= now;
     age_limit <= limit;
+    age_start <= now - STAMP_BITS'(limit);
+    age_wraps <= now < STAMP_BITS'(limit);
   end
 
   // PRIORITY

@@ -14,7 +14,8 @@ module ddf_decision
   input  logic [SIG_BITS-1:0]                   t0_sig,
   input  logic [BANKS-1:0][INDEX_BITS-1:0]      t0_index,
   input  logic [STAMP_BITS-1:0]                 t0_now,
-  input  logic [LIMIT_BITS-1:0]                 t0_limit,
+  input  logic [STAMP_BITS-1:0]                 t0_start,          // oldest fresh stamp
+  input  logic                                  t0_wraps,          // the fresh window wraps through zero
 
   // STASH
   input  logic                                  stash_seen,        // T2
@@ -29,7 +30,7 @@ module ddf_decision
   input  logic [BANKS-1:0]                      engine_write_bank,  // the engine's write in the coming odd slot
   input  logic                                  swap,
   input  logic [SIG_BITS-1:0]                   swap_sig,
-  input  logic [STAMP_BITS-1:0]                 swap_stamp,
+  input  logic [STAMP_BITS-1:0]                 swap_stamp_next,   // swap_stamp one cycle ahead
 
   // RESPONSES, T5
   input  logic [BANKS-1:0]                      response_valid,
@@ -77,7 +78,8 @@ module ddf_decision
   logic [6:1][SIG_BITS-1:0]                  sig;
   logic [6:1][BANKS-1:0][INDEX_BITS-1:0]     index;
   logic [6:1][STAMP_BITS-1:0]                now;
-  logic [5:1][LIMIT_BITS-1:0]                limit;
+  logic [4:1][STAMP_BITS-1:0]                start;
+  logic [4:1]                                wraps;
   logic [5:1][2:0]                           pair;    // T0 match with the probes then at T6, T4 and T2
   logic [6:2]                                duplicate;
 
@@ -87,6 +89,21 @@ module ddf_decision
     for (int k = 0; k < 8; k++)
       probe[k] = valid[k] & (kind[k] == KIND_PROBE);
   end
+
+  // FRESH WINDOW
+  // A probe carries its snapshot as a circular window of fresh stamps,
+  // from now minus the limit up to now. Testing a stamp then takes two
+  // compares in parallel instead of a subtraction and a compare in series.
+  function automatic logic in_window(input logic [STAMP_BITS-1:0] stamp,
+                                     input logic [STAMP_BITS-1:0] first,
+                                     input logic [STAMP_BITS-1:0] last,
+                                     input logic                  wrapped);
+    logic after_first;
+    logic before_last;
+    after_first = stamp >= first;
+    before_last = stamp <= last;
+    return wrapped ? (after_first | before_last) : (after_first & before_last);
+  endfunction
 
   // T0 PAIR COMPARES
   // A new entry of one of the three probes ahead is written after this
@@ -98,17 +115,25 @@ module ddf_decision
   always_comb begin
     for (int j = 0; j < 3; j++)
       pair_t0[j] = probe[6 - 2 * j] & (sig[6 - 2 * j] == t0_sig)
-                   & is_fresh(t0_now, now[6 - 2 * j], t0_limit);
+                   & in_window(now[6 - 2 * j], t0_start, t0_now, t0_wraps);
   end
 
   // IN-FLIGHT VICTIMS
   // A victim swapped into the stash after this probe's T0 compare is
-  // matched here, in the odd cycle of the swap.
+  // matched here, in the odd cycle of the swap. Its age test is made in the
+  // even cycle before, against the stage that the probe is leaving.
+  logic [2:0] swap_fresh;
   logic [2:0] swapped;    // probes at T1, T3 and T5
+
+  always_ff @(posedge clk) begin
+    swap_fresh[0] <= in_window(swap_stamp_next, t0_start, t0_now, t0_wraps);
+    swap_fresh[1] <= in_window(swap_stamp_next, start[2], now[2], wraps[2]);
+    swap_fresh[2] <= in_window(swap_stamp_next, start[4], now[4], wraps[4]);
+  end
 
   always_comb begin
     for (int j = 0; j < 3; j++)
-      swapped[j] = swap & (swap_sig == sig[2 * j + 1]) & is_fresh(now[2 * j + 1], swap_stamp, limit[2 * j + 1]);
+      swapped[j] = swap & (swap_sig == sig[2 * j + 1]) & swap_fresh[j];
   end
 
   // T7 RESULT
@@ -120,8 +145,10 @@ module ddf_decision
   assign pair_hit[2] = pair[5][2] & recorded7;
 
   // D1 AT T5
+  // Free slots are counted as a thermometer code, so the bank order of D2
+  // is found here with one AND-OR per pair of banks and no adder.
   logic [BANKS-1:0][SLOTS-1:0] free5;
-  logic [BANKS-1:0][2:0]       free_count5;
+  logic [BANKS-1:0][SLOTS:1]   at_least5;    // [b][k]: bank b has k free slots or more
   logic [BANKS-1:0]            far5;
   logic                        hit5;
 
@@ -131,20 +158,45 @@ module ddf_decision
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       free5[b] = ~response_live[b] & ~named[b];
-      free_count5[b] = '0;
+      at_least5[b] = '0;
       for (int s = 0; s < SLOTS; s++)
-        free_count5[b] = free_count5[b] + 3'(free5[b][s]);
+        at_least5[b] = at_least5[b] | ({at_least5[b][SLOTS-1:1], 1'b1} & {SLOTS{free5[b][s]}});
       far5[b] = read_current[b] & (read_current_index[b] == index[5][b]);
     end
   end
 
-  logic [BANKS-1:0][SLOTS-1:0] free6;
-  logic [BANKS-1:0][2:0]       free_count6;
+  // D2 ranks bank b below bank j when j has more free slots, or as many
+  // and a lower number. Only the lowest free slot of each bank is kept.
+  logic [BANKS-1:0][BANKS-1:0] loses5;    // [b][j]: bank b ranks below bank j
+  logic [BANKS-1:0][SLOTS-1:0] first_free5;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < BANKS; j++) begin
+        if (j < b)
+          loses5[b][j] = (at_least5[b] & ~at_least5[j]) == '0;
+        else if (j > b)
+          loses5[b][j] = (at_least5[j] & ~at_least5[b]) != '0;
+        else
+          loses5[b][j] = 1'b0;
+      end
+      first_free5[b] = '0;
+      for (int s = SLOTS - 1; s >= 0; s--)
+        if (free5[b][s])
+          first_free5[b] = SLOTS'(1) << s;
+    end
+  end
+
+  logic [BANKS-1:0]            has_free;
+  logic [BANKS-1:0][BANKS-1:0] loses;
+  logic [BANKS-1:0][SLOTS-1:0] first_free;
   logic [BANKS-1:0]            far6;
 
   always_ff @(posedge clk) begin
-    free6 <= free5;
-    free_count6 <= free_count5;
+    for (int b = 0; b < BANKS; b++)
+      has_free[b] <= at_least5[b][1];
+    loses <= loses5;
+    first_free <= first_free5;
     far6 <= far5;
   end
 
@@ -162,7 +214,8 @@ module ddf_decision
     sig <= {sig[5:1], t0_sig};
     index <= {index[5:1], t0_index};
     now <= {now[5:1], t0_now};
-    limit <= {limit[4:1], t0_limit};
+    start <= {start[3:1], t0_start};
+    wraps <= {wraps[3:1], t0_wraps};
     pair <= {pair[4:1], pair_t0};
     duplicate[2] <= pair_hit[0] | swapped[0];
     duplicate[3] <= duplicate[2] | stash_seen;
@@ -176,49 +229,19 @@ module ddf_decision
   // another bank has a free slot. The new-insert write would win that
   // bank and cancel the engine's step, which cost about a quarter of all
   // kicks and placements at 90% occupancy. Ties go to the lowest bank.
-  // Both choices are made in parallel and the avoiding one is taken when
-  // it finds a bank, which keeps the engine's bank off the start of D2.
-  logic [BANKS-1:0]      has_free;
-  logic [BANKS-1:0][2:0] avoid_count;
-  logic [BANKS-1:0]      wins_all;
-  logic [BANKS-1:0]      wins_avoid;
-  logic [BANKS-1:0]      wins;
+  // Both choices are made in parallel from the pair order of D1, and the
+  // avoiding one is taken when it finds a bank. In that choice the
+  // engine's bank neither wins nor beats another bank.
+  logic [BANKS-1:0] wins_all;
+  logic [BANKS-1:0] wins_avoid;
+  logic [BANKS-1:0] wins;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      has_free[b] = free_count6[b] != '0;
-      avoid_count[b] = engine_write_bank[b] ? '0 : free_count6[b];
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      wins_all[b] = has_free[b];
-      wins_avoid[b] = avoid_count[b] != '0;
-      for (int j = 0; j < BANKS; j++) begin
-        if (j < b && free_count6[j] >= free_count6[b])
-          wins_all[b] = 1'b0;
-        if (j > b && free_count6[j] > free_count6[b])
-          wins_all[b] = 1'b0;
-        if (j < b && avoid_count[j] >= avoid_count[b])
-          wins_avoid[b] = 1'b0;
-        if (j > b && avoid_count[j] > avoid_count[b])
-          wins_avoid[b] = 1'b0;
-      end
+      wins_all[b] = has_free[b] & (loses[b] == '0);
+      wins_avoid[b] = has_free[b] & ~engine_write_bank[b] & ((loses[b] & ~engine_write_bank) == '0);
     end
     wins = (wins_avoid != '0) ? wins_avoid : wins_all;
-  end
-
-  // lowest free slot of each bank
-  logic [BANKS-1:0][SLOTS-1:0] first_free;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      first_free[b] = '0;
-      for (int s = SLOTS - 1; s >= 0; s--)
-        if (free6[b][s])
-          first_free[b] = SLOTS'(1) << s;
-    end
   end
 
   // D2 OUTCOME

@@ -14,8 +14,9 @@ module ddf_engine
   // TIME AND CHOICE
   input  logic [2:0]                            slot_count,
   input  logic [1:0]                            victim_start,  // LFSR bits: first bank tried for a victim
-  input  logic [STAMP_BITS-1:0]                 now,
-  input  logic [LIMIT_BITS-1:0]                 limit,
+  input  logic [STAMP_BITS-1:0]                 age_now,       // snapshot in the issue registers
+  input  logic [STAMP_BITS-1:0]                 age_start,     // oldest fresh stamp of the snapshot
+  input  logic                                  age_wraps,     // the fresh window wraps through zero
 
   // STASH
   input  logic [STASH_ENTRIES-1:0]              stash_held,
@@ -27,6 +28,7 @@ module ddf_engine
   output logic [$clog2(STASH_ENTRIES)-1:0]      swap_number,
   output logic [SIG_BITS-1:0]                   swap_sig,
   output logic [STAMP_BITS-1:0]                 swap_stamp,
+  output logic [STAMP_BITS-1:0]                 swap_stamp_next,   // swap_stamp as it will be in the next cycle
   output logic [1:0]                            swap_bank,
   output logic                                  remove,
   output logic [$clog2(STASH_ENTRIES)-1:0]      remove_number,
@@ -202,6 +204,8 @@ module ddf_engine
   // round robin: the lowest selectable entry above the last, else the lowest
   logic [STASH_ENTRIES-1:0] selectable;
   logic [STASH_ENTRIES-1:0] selectable_above;
+  logic [STASH_ENTRIES-1:0] select_from;
+  logic [STASH_ENTRIES-1:0] select_after;     // the entries above the one selected
   logic [STASH_ENTRIES-1:0] select_onehot;
   logic                     select;
   logic [NUMBER_BITS-1:0]   select_number;
@@ -216,22 +220,19 @@ module ddf_engine
   end
 
   assign selectable_above = selectable & above_last;
+  assign select_from = (selectable_above != '0) ? selectable_above : selectable;
 
   always_comb begin
     select_onehot = '0;
-    for (int e = STASH_ENTRIES - 1; e >= 0; e--) begin
-      if (selectable_above != '0) begin
-        if (selectable_above[e])
-          select_onehot = STASH_ENTRIES'(1) << e;
-      end
-      else if (selectable[e]) begin
+    for (int e = STASH_ENTRIES - 1; e >= 0; e--)
+      if (select_from[e])
         select_onehot = STASH_ENTRIES'(1) << e;
-      end
-    end
     select_number = '0;
-    for (int e = 0; e < STASH_ENTRIES; e++)
+    for (int e = 0; e < STASH_ENTRIES; e++) begin
       if (select_onehot[e])
         select_number = select_number | NUMBER_BITS'(e);
+      select_after[e] = (select_from & ((STASH_ENTRIES'(1) << e) - 1'b1)) != '0;
+    end
   end
 
   // The next entry is selected in the slot that takes the present one.
@@ -294,6 +295,18 @@ module ddf_engine
     end
   end
 
+  // The moving entry is judged by the snapshot in the issue registers, a
+  // cycle behind the coarse time, as a window test of two compares. An
+  // entry freed a cycle late is still freed long before it could wrap.
+  logic moving_after_start;
+  logic moving_before_now;
+  logic moving_fresh;
+
+  assign moving_after_start = dec_stamp >= age_start;
+  assign moving_before_now = dec_stamp <= age_now;
+  assign moving_fresh = age_wraps ? (moving_after_start | moving_before_now)
+                                  : (moving_after_start & moving_before_now);
+
   logic                        d2_step;
   logic                        d2_scrub;
   logic                        d2_clk;
@@ -302,9 +315,10 @@ module ddf_engine
   logic [SLOTS-1:0]            d2_place_slot;
   logic [SLOTS-1:0]            d2_stale;
   logic                        d2_expired;
-  logic [BANKS-1:0]            d2_named_pick;
   logic                        d2_victim_found;
   logic [1:0]                  d2_victim_bank;
+  logic [SLOT_BITS-1:0]        d2_victim_pick;
+  logic                        d2_victim_named;   // the victim's slot is in the recent-write table
   logic [ENTRY_BITS-2:0]       d2_victim;       // stamp and signature
 
   always_ff @(posedge clk) begin
@@ -330,10 +344,11 @@ module ddf_engine
     d2_place_bank <= d1_place_bank;
     d2_place_slot <= d1_place_slot;
     d2_stale <= d1_stale;
-    d2_expired <= ~is_fresh(now, dec_stamp, limit);
-    d2_named_pick <= d1_named_pick;
+    d2_expired <= ~moving_fresh;
     d2_victim_found <= d1_victim_found;
     d2_victim_bank <= d1_victim_bank;
+    d2_victim_pick <= dec_picks[d1_victim_bank];
+    d2_victim_named <= d1_named_pick[d1_victim_bank];
     d2_victim <= response_entry[d1_victim_bank][ENTRY_BITS-2:0];
   end
 
@@ -341,13 +356,14 @@ module ddf_engine
   // A write issued now to the chosen slot spoils the choice, and the step
   // then ends without a write. It needs a write to the same bucket two
   // cycles after the step's read, so it is rare.
-  logic                 place_ok;
-  logic [SLOT_BITS-1:0] victim_pick;
-  logic                 victim_ok;
-  logic [1:0]           scrubbed_bank;
-  logic [SLOTS-1:0]     clear_slots;
+  // Bank and slot are chosen without that compare, apart from a scrub's
+  // slot mask, and they matter only when the action writes.
+  logic             place_ok;
+  logic             victim_ok;
+  logic [1:0]       scrubbed_bank;
+  logic [SLOTS-1:0] clear_slots;
 
-  assign place_ok = d2_place_found & ((named_issue[d2_place_bank] & d2_place_slot) == '0);
+  assign place_ok = (named_issue[d2_place_bank] & d2_place_slot) == '0;
 
   always_comb begin
     scrubbed_bank = '0;
@@ -360,8 +376,7 @@ module ddf_engine
     end
   end
 
-  assign victim_pick = dec_picks[d2_victim_bank];
-  assign victim_ok = d2_victim_found & ~d2_named_pick[d2_victim_bank] & ~named_issue[d2_victim_bank][victim_pick];
+  assign victim_ok = d2_victim_found & ~d2_victim_named & ~named_issue[d2_victim_bank][d2_victim_pick];
 
   logic [2:0]       d2_action;
   logic [1:0]       d2_bank;
@@ -369,27 +384,32 @@ module ddf_engine
 
   always_comb begin
     d2_action = ACTION_NONE;
-    d2_bank = d2_place_bank;
-    d2_slot = d2_place_slot;
     if (d2_scrub) begin
-      d2_bank = scrubbed_bank;
-      d2_slot = clear_slots;
       if (clear_slots != '0)
         d2_action = ACTION_CLEAR;
     end
     else if (d2_step) begin
-      if (d2_expired) begin
+      if (d2_expired)
         d2_action = ACTION_FREE;
-      end
-      else if (d2_place_found) begin
-        if (place_ok)
-          d2_action = ACTION_PLACE;
-      end
-      else if (victim_ok) begin
+      else if (d2_place_found)
+        d2_action = place_ok ? ACTION_PLACE : ACTION_NONE;
+      else if (victim_ok)
         d2_action = ACTION_KICK;
-        d2_bank = d2_victim_bank;
-        d2_slot = SLOTS'(1) << victim_pick;
-      end
+    end
+  end
+
+  always_comb begin
+    if (d2_scrub) begin
+      d2_bank = scrubbed_bank;
+      d2_slot = clear_slots;
+    end
+    else if (d2_place_found) begin
+      d2_bank = d2_place_bank;
+      d2_slot = d2_place_slot;
+    end
+    else begin
+      d2_bank = d2_victim_bank;
+      d2_slot = SLOTS'(1) << d2_victim_pick;
     end
   end
 
@@ -404,11 +424,18 @@ module ddf_engine
       d3_action <= d2_action;
   end
 
-  always_ff @(posedge clk) begin
-    if (odd_slot) begin
-      d3_bank <= d2_bank;
-      d3_slot <= d2_slot;
-    end
+  logic d3_clk;
+
+  ddf_clock_gate u_d3_gate (
+    .clk     (clk),
+    .enable  (odd_slot | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (d3_clk)
+  );
+
+  always_ff @(posedge d3_clk) begin
+    d3_bank <= d2_bank;
+    d3_slot <= d2_slot;
   end
 
   // BANK INDEXES
@@ -417,10 +444,9 @@ module ddf_engine
   logic [BANKS-1:0][INDEX_BITS-1:0] victim_index;
   logic [BANKS-1:0][INDEX_BITS-1:0] candidate_index;
 
-  always_ff @(posedge clk) begin
-    if (odd_slot)
-      for (int b = 0; b < BANKS; b++)
-        victim_index[b] <= bank_index(d2_victim[SIG_BITS-1:0], b);
+  always_ff @(posedge d3_clk) begin
+    for (int b = 0; b < BANKS; b++)
+      victim_index[b] <= bank_index(d2_victim[SIG_BITS-1:0], b);
   end
 
   // D3: WRITE REQUEST
@@ -561,6 +587,7 @@ module ddf_engine
   assign swap_number = own_number;
   assign swap_sig = plan_victim[SIG_BITS-1:0];
   assign swap_stamp = plan_victim[ENTRY_STAMP_LSB +: STAMP_BITS];
+  assign swap_stamp_next = d2_victim[ENTRY_STAMP_LSB +: STAMP_BITS];
   assign swap_bank = plan_bank;
 
   assign claim_clear = slot_owner_chain & ~continue_chain & ~retry_chain & ~place_done & ~free_done;
@@ -639,8 +666,7 @@ module ddf_engine
     else begin
       fetching <= select;
       if (select)
-        for (int e = 0; e < STASH_ENTRIES; e++)
-          above_last[e] <= (select_onehot & ((STASH_ENTRIES'(1) << e) - 1'b1)) != '0;
+        above_last <= select_after;
       if (fetching)
         candidate_valid <= 1'b1;
       else if (take_candidate)

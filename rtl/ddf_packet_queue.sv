@@ -14,7 +14,9 @@ module ddf_packet_queue
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [SIG_BITS-1:0]              pkt_sig,
   input  logic [BANKS*INDEX_BITS-1:0]      pkt_index,
-  input  logic [63:0]                      pkt_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]                      pkt_data,        // no field or register reaches bits 63:46
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // HEAD OF THE QUEUE
   output logic                             head_valid,       // register
@@ -28,6 +30,7 @@ module ddf_packet_queue
   localparam int BODY_BITS = SIG_BITS + BANKS * INDEX_BITS;
   localparam int ENTRY_WIDTH = 2 + 16 + BODY_BITS;
   localparam int DEPTH = CREDITS;
+  localparam int DATA_BITS = 46;    // the widest register write is 14 bits at bit 32
 
   // ARRIVAL REGISTER
   logic                        arrival_valid;
@@ -36,7 +39,7 @@ module ddf_packet_queue
   logic [21:0]                 arrival_desc;
   logic [SIG_BITS-1:0]         arrival_sig;
   logic [BANKS*INDEX_BITS-1:0] arrival_index;
-  logic [63:0]                 arrival_data;
+  logic [DATA_BITS-1:0]        arrival_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -57,14 +60,14 @@ module ddf_packet_queue
     arrival_desc <= pkt_desc[21:0];
     arrival_sig <= pkt_sig;
     arrival_index <= pkt_index;
-    arrival_data <= pkt_data;
+    arrival_data <= pkt_data[DATA_BITS-1:0];
   end
 
   logic [BODY_BITS-1:0]   arrival_body;
   logic [ENTRY_WIDTH-1:0] arrival_entry;
 
   assign arrival_body = (arrival_kind == KIND_PROBE) ? {arrival_sig, arrival_index}
-                                                     : {10'd0, arrival_desc[21:16], arrival_data};
+                                                     : {10'd0, arrival_desc[21:16], (64 - DATA_BITS)'(0), arrival_data};
   assign arrival_entry = {arrival_kind, arrival_desc[15:0], arrival_body};
 
   // HEAD REGISTER
@@ -106,8 +109,10 @@ module ddf_packet_queue
   assign {head_kind, head_tag, head_body} = head_entry;
 
   // POINTERS
+  // The read pointer is one-hot, so each of its registers selects one
+  // entry of the read mux and none fans out across the whole storage.
   logic [STORED_BITS-1:0] write_pointer;
-  logic [STORED_BITS-1:0] read_pointer;
+  logic [STORED-1:0]      read_onehot;
   logic [STORED_BITS:0]   fill;
 
   assign stored_empty = fill == '0;
@@ -115,14 +120,14 @@ module ddf_packet_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_onehot <= STORED'(1);
       fill <= '0;
     end
     else begin
       if (store)
         write_pointer <= (write_pointer == STORED_BITS'(STORED - 1)) ? '0 : write_pointer + 1'b1;
       if (unstore)
-        read_pointer <= (read_pointer == STORED_BITS'(STORED - 1)) ? '0 : read_pointer + 1'b1;
+        read_onehot <= {read_onehot[STORED-2:0], read_onehot[STORED-1]};
       fill <= fill + (STORED_BITS+1)'(store) - (STORED_BITS+1)'(unstore);
     end
   end
@@ -147,7 +152,11 @@ module ddf_packet_queue
     assign storage[i] = entry;
   end
 
-  assign stored_head = storage[read_pointer];
+  always_comb begin
+    stored_head = '0;
+    for (int i = 0; i < STORED; i++)
+      stored_head = stored_head | ({ENTRY_WIDTH{read_onehot[i]}} & storage[i]);
+  end
 
   // ASSERTIONS
   // Credits bound the packets held, so the queue never overflows.

@@ -4,6 +4,7 @@ module ddf_recent_writes
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
   input  logic                                  flush,
   input  logic                                  odd_slot,
 
@@ -39,12 +40,19 @@ module ddf_recent_writes
         held[b] <= {held[b][DEPTH-2:0], issued_table_write[b]};
   end
 
-  always_ff @(posedge clk) begin
-    if (odd_slot) begin
-      for (int b = 0; b < BANKS; b++) begin
-        held_index[b] <= {held_index[b][DEPTH-2:0], req_index[b]};
-        held_slots[b] <= {held_slots[b][DEPTH-2:0], req_slot_we[b]};
-      end
+  logic shift_clk;
+
+  ddf_clock_gate u_shift_gate (
+    .clk     (clk),
+    .enable  (odd_slot | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      held_index[b] <= {held_index[b][DEPTH-2:0], req_index[b]};
+      held_slots[b] <= {held_slots[b][DEPTH-2:0], req_slot_we[b]};
     end
   end
 

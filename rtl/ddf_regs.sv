@@ -88,9 +88,14 @@ module ddf_regs
 
   assign count_event = {count_drop, count_kick, count_stash_insert, count_insert, count_duplicate, count_packet};
 
+  // Each counter is two 16-bit halves. The upper half steps with the event
+  // that wraps the lower one, which a register marks in advance, so no path
+  // carries through 32 bits and every value read is exact.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic        counter_clk;
-    logic [31:0] count;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic        low_full;    // low is all ones
 
     ddf_clock_gate u_gate (
       .clk     (clk),
@@ -100,13 +105,20 @@ module ddf_regs
     );
 
     always_ff @(posedge counter_clk) begin
-      if (!rst_n)
-        count <= '0;
-      else
-        count <= count + 1'b1;
+      if (!rst_n) begin
+        low <= '0;
+        high <= '0;
+        low_full <= 1'b0;
+      end
+      else begin
+        low <= low + 1'b1;
+        low_full <= low == 16'hFFFE;
+        if (low_full)
+          high <= high + 1'b1;
+      end
     end
 
-    assign counter[i] = count;
+    assign counter[i] = {high, low};
   end
 
   // READ DATA

@@ -10,7 +10,8 @@ module ddf_stash
   // PROBE MATCH
   input  logic [SIG_BITS-1:0]               probe_sig,      // T0
   input  logic [STAMP_BITS-1:0]             probe_now,      // T0
-  input  logic [LIMIT_BITS-1:0]             probe_limit,    // T0
+  input  logic [STAMP_BITS-1:0]             probe_start,    // T0: oldest fresh stamp
+  input  logic                              probe_wraps,    // T0: the fresh window wraps through zero
   output logic                              probe_seen,     // T2: a held entry matched at T1
 
   // NEW ENTRY FROM THE DECISION
@@ -150,8 +151,8 @@ module ddf_stash
     for (int e = 0; e < STASH_ENTRIES; e++)
       equal[e] <= sig[e] == probe_sig;
     window_end <= probe_now;
-    window_start <= probe_now - STAMP_BITS'(probe_limit);
-    window_wraps <= probe_now < STAMP_BITS'(probe_limit);
+    window_start <= probe_start;
+    window_wraps <= probe_wraps;
   end
 
   // A stamp is fresh inside the circular window from now minus the limit

@@ -200,6 +200,8 @@ module ddf_top
   logic [BANKS-1:0][SLOTS-1:0]         req_forward_far;
   logic [STAMP_BITS-1:0]               age_now;
   logic [LIMIT_BITS-1:0]               age_snapshot_limit;
+  logic [STAMP_BITS-1:0]               age_start;
+  logic                                age_wraps;
   logic [BANKS-1:0]                    issued_engine_write;
   logic [BANKS-1:0]                    issued_engine_read;
   logic [BANKS-1:0]                    issued_new_insert;
@@ -246,6 +248,8 @@ module ddf_top
     .req_forward_far     (req_forward_far),
     .age_now             (age_now),
     .age_limit           (age_snapshot_limit),
+    .age_start           (age_start),
+    .age_wraps           (age_wraps),
     .issued_engine_write (issued_engine_write),
     .issued_engine_read  (issued_engine_read),
     .issued_new_insert   (issued_new_insert),
@@ -386,6 +390,7 @@ module ddf_top
   ddf_recent_writes u_recent_writes (
     .clk                (clk),
     .rst_n              (rst_core_n),
+    .scan_en            (scan_en),
     .flush              (flush),
     .odd_slot           (slot_count[0]),
     .issued_table_write (issued_table_write),
@@ -413,6 +418,7 @@ module ddf_top
   logic [NUMBER_BITS-1:0]   swap_number;
   logic [SIG_BITS-1:0]      swap_sig;
   logic [STAMP_BITS-1:0]    swap_stamp;
+  logic [STAMP_BITS-1:0]    swap_stamp_next;
   logic [1:0]               swap_bank;
   logic                     remove;
   logic [NUMBER_BITS-1:0]   remove_number;
@@ -431,7 +437,8 @@ module ddf_top
     .flush              (flush),
     .probe_sig          (req_entry[0][SIG_BITS-1:0]),
     .probe_now          (age_now),
-    .probe_limit        (age_snapshot_limit),
+    .probe_start        (age_start),
+    .probe_wraps        (age_wraps),
     .probe_seen         (stash_seen),
     .insert             (stash_insert),
     .insert_sig         (stash_insert_sig),
@@ -518,7 +525,8 @@ module ddf_top
     .t0_sig             (req_entry[0][SIG_BITS-1:0]),
     .t0_index           (req_index),
     .t0_now             (age_now),
-    .t0_limit           (age_snapshot_limit),
+    .t0_start           (age_start),
+    .t0_wraps           (age_wraps),
     .stash_seen         (stash_seen),
     .stash_full         (stash_full),
     .stash_insert_next  (stash_insert_next),
@@ -529,7 +537,7 @@ module ddf_top
     .engine_write_bank  (engine_write_bank),
     .swap               (swap),
     .swap_sig           (swap_sig),
-    .swap_stamp         (swap_stamp),
+    .swap_stamp_next    (swap_stamp_next),
     .response_valid     (response_valid),
     .response_hit       (response_hit),
     .response_live      (response_live),
@@ -584,8 +592,9 @@ module ddf_top
     .idle                (engine_idle),
     .slot_count          (slot_count),
     .victim_start        (victim_start),
-    .now                 (now),
-    .limit               (age_limit),
+    .age_now             (age_now),
+    .age_start           (age_start),
+    .age_wraps           (age_wraps),
     .stash_held          (stash_held),
     .stash_claimed       (stash_claimed),
     .claim_set           (claim_set),
@@ -595,6 +604,7 @@ module ddf_top
     .swap_number         (swap_number),
     .swap_sig            (swap_sig),
     .swap_stamp          (swap_stamp),
+    .swap_stamp_next     (swap_stamp_next),
     .swap_bank           (swap_bank),
     .remove              (remove),
     .remove_number       (remove_number),

@@ -21,41 +21,53 @@ module ddf_verdict_fifo
   localparam int GRANT_BITS = $clog2(CREDITS + 1);
 
   // CONTROL
+  // vrd_ready arrives late in the cycle, so it enters only through the
+  // held term. The fill level is a thermometer code and the read pointer
+  // one-hot, which then need one select a bit and no adder.
   logic                    take;
+  logic                    held;           // the output register keeps its word
   logic                    output_free;
   logic                    stored_empty;
   logic                    bypass;
   logic                    store;
   logic                    pop;
+  logic                    grow;
+  logic                    shrink;
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0]   stored;
+  logic [DEPTH-1:0]        read_onehot;
+  logic [DEPTH-1:0]        filled;         // filled[k]: more than k words are stored
 
   assign take = vrd_valid & vrd_ready;
-  assign output_free = ~vrd_valid | vrd_ready;
-  assign stored_empty = stored == '0;
-  assign bypass = push & output_free & stored_empty;
-  assign store = push & ~bypass;
-  assign pop = output_free & ~stored_empty;
+  assign held = vrd_valid & ~vrd_ready;
+  assign output_free = ~held;
+  assign stored_empty = ~filled[0];
+  assign bypass = push & ~held & stored_empty;
+  assign store = push & (held | ~stored_empty);
+  assign pop = ~held & ~stored_empty;
+  assign grow = push & held;
+  assign shrink = ~push & ~held & ~stored_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
-      stored <= '0;
+      read_onehot <= DEPTH'(1);
+      filled <= '0;
     end else begin
       if (store)
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       if (pop)
-        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      if (store & ~pop)
-        stored <= stored + 1'b1;
-      else if (pop & ~store)
-        stored <= stored - 1'b1;
+        read_onehot <= {read_onehot[DEPTH-2:0], read_onehot[DEPTH-1]};
+      if (grow)
+        filled <= {filled[DEPTH-2:0], 1'b1};
+      else if (shrink)
+        filled <= {1'b0, filled[DEPTH-1:1]};
     end
   end
 
   // STORAGE
+  // Every pushed word is written at the write pointer, also one that goes
+  // straight to the output register and is then overwritten. That keeps
+  // vrd_ready off the clock-gate enables.
   logic [DEPTH-1:0][31:0] storage;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_word
@@ -64,7 +76,7 @@ module ddf_verdict_fifo
 
     ddf_clock_gate u_gate (
       .clk     (clk),
-      .enable  ((store & (write_pointer == POINTER_BITS'(i))) | ~rst_n),
+      .enable  ((push & (write_pointer == POINTER_BITS'(i))) | ~rst_n),
       .scan_en (scan_en),
       .gclk    (word_clk)
     );
@@ -73,6 +85,14 @@ module ddf_verdict_fifo
       word <= push_word;
 
     assign storage[i] = word;
+  end
+
+  logic [31:0] stored_head;
+
+  always_comb begin
+    stored_head = '0;
+    for (int i = 0; i < DEPTH; i++)
+      stored_head = stored_head | ({32{read_onehot[i]}} & storage[i]);
   end
 
   // OUTPUT REGISTERS
@@ -93,7 +113,7 @@ module ddf_verdict_fifo
   );
 
   always_ff @(posedge output_clk)
-    vrd_data <= stored_empty ? push_word : storage[read_pointer];
+    vrd_data <= stored_empty ? push_word : stored_head;
 
   // CREDIT RETURN
   // A word taken during the initial grants uses that grant cycle, and the
@@ -121,7 +141,7 @@ module ddf_verdict_fifo
   // Every packet holds a credit until its word is taken.
   always @(posedge clk) begin
     if (rst_n && store)
-      assert (stored != (POINTER_BITS+1)'(DEPTH) || pop);
+      assert (!filled[DEPTH-1] || pop);
   end
 
 endmodule
