@@ -592,25 +592,27 @@ Pins against edges
 Synthesized size
 ----------------
 
-The planned sizes are the estimates the block was planned with. The logic described above comes to far less in
-the bank (about 5,000 cells with hold buffers and spares, against 21,000), and the bank outline is sized for
-that logic, not for the estimate. The planned size is corrected from the first synthesis, and no logic is
-added or removed to reach a size.
+The block was planned with the size estimates below. The first synthesis at 840 ps (runs, "First synthesis") counts far less, mostly because the bank's logic is small beside its macros and because the signature hash shares XOR terms. The planned size is corrected to the synthesized count, and no logic is added or removed to reach a size.
 
-=================== ======================= ==========================================
-level               planned cells           synthesized cells
-=================== ======================= ==========================================
-``ddf_sig``         20,000                  see the first synthesis run in runs/
-``ddf_bank``, each  21,000                  see the first synthesis run in runs/
-top own logic       12,000                  see the first synthesis run in runs/
-=================== ======================= ==========================================
+=================== =============== ================ ===========
+level               estimate        synthesized      flops
+=================== =============== ================ ===========
+``ddf_sig``         20,000          12,967           1,777
+``ddf_bank``, each  21,000          2,464            682
+top own logic       12,000          21,843           6,660
+whole block         116,000         44,666           11,165
+=================== =============== ================ ===========
+
+The top's own logic is larger than its estimate. Most of it is storage that the function needs: the 16-entry packet queue that the credits require, the 16-entry stash with its per-entry compares, the four chains and the verdict FIFO.
+
+``SLOTS`` stays at 4. The bank synthesizes to 2,114, 2,464 and 2,679 cells at ``SLOTS`` 3, 4 and 5, so no value comes near the bank's estimate, the requirements fix the block at 18 SRAMs, and the reference model loses inserts at ``SLOTS`` = 3 (Reference model, "Results").
 
 Verification
 ------------
 
 The self-checking testbench is written from this note and from Interface. Its runs are ``smoke``,
 ``collide``, ``config``, ``backpressure``, ``reset_core``, ``reset_timebase``, ``reset_min``, ``ages``,
-``framing`` and ``workload``. Design review names the run that covers each fault.
+``framing``, ``workload``, ``readback`` and ``stash``. Design review names the run that covers each fault.
 
 - The workload run measures throughput and the lost-insert rate. Throughput must be at least 500 packets
   per 1,000 cycles, one packet every two cycles.

@@ -14,4 +14,7 @@ top grid, first              ddf_top  power grid         failed                 
 top placement, first         ddf_top  detailed placement -171.7  -116,717.6                   4448.8        ddf_top_place.rst
 top placement, second        ddf_top  detailed placement -183.0  -138,133.0                   4472.7        ddf_top_place.rst
 top placement, committed SDC ddf_top  detailed placement -183.0  -138,133.0                   4472.7        ddf_top_place.rst
+first synthesis              ddf_bank synthesis                                               385.7         synthesis_first.rst
+first synthesis              ddf_sig  synthesis                                               2066.9        synthesis_first.rst
+second synthesis             ddf_top  synthesis                                               3554.4        synthesis_first.rst
 ============================ ======== ================== ======= ========== ==== ======== === ============= ===============================
