@@ -28,8 +28,14 @@ step() {
 
 # SOURCES
 step rtl-lint make rtl-lint
+# The three levels' function checks run side by side, each with its own threads and folder.
 for level in $levels; do
-  step bench-$level signoff run signoff/$level.toml --only lock,design,bench -j "$threads" --out build/ci/signoff_$level
+  signoff run signoff/$level.toml --only lock,design,bench,mutants -j "$threads" --out build/ci/signoff_$level \
+    > build/ci/function-$level.out 2>&1 &
+done
+wait
+for level in $levels; do
+  step function-$level bash -c "cat build/ci/function-$level.out; grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)' build/ci/function-$level.out"
 done
 
 # SYNTHESIS AND PLACEMENT
@@ -38,6 +44,9 @@ step synth make synth THREADS="$threads"
 # The bank's global placement stops on SDC messages, unconstrained endpoints, illegal macros and open supplies,
 # and its report is then held to the floorplan and scan targets.
 step place-global-ddf_bank make pnr-ci THREADS="$threads" PNR_THREADS="$threads"
+
+# The floorplan check must refuse the kept bad report.
+step floorplan-check-case make check-floorplan-case
 
 # EARLY CONSTRAINT CHECKS
 for level in $levels; do

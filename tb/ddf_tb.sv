@@ -132,6 +132,9 @@ module ddf_tb;
     expect_true(hash_model::column_of[511] == 48'h2B73_F051_1AFC, "hash generator state 512");
     expect_true(index_word(48'h1234_5678_9ABC) [23:16] == 8'hCE, "hash bank 2 index");
     expect_true(signature_of(one_bit(0) | one_bit(511)) == (hash_model::column_of[0] ^ hash_model::column_of[511]), "hash byte tables");
+    expect_true(hash_solver::rank(0) == 48 && hash_solver::rank(1) == 32, "hash solver rank");
+    expect_true(signature_of(hash_solver::with_signature('1)) == '1, "hash solver signature");
+    expect_true(index_word(signature_of(hash_solver::with_index(32'h1234_5678))) == 32'h1234_5678, "hash solver index");
   endfunction
 
   // RANDOM DATA
@@ -949,6 +952,176 @@ module ddf_tb;
     return window;
   endfunction
 
+  // BUCKET MODEL
+  // Exact only while no insert meets four full buckets, because the engine then has nothing to move.
+  typedef struct packed {
+    signature_t   sig;
+    logic [31:0]  index;
+    logic [1:0]   bank;
+  } placement_t;
+
+  int          bucket_level [4][256];
+  bit          bucket_used [4][256];
+  placement_t  placements [$];
+
+  function automatic void clear_buckets();
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 256; i++) begin
+        bucket_level[b][i] = 0;
+        bucket_used[b][i] = 1'b0;
+      end
+  endfunction
+
+  function automatic logic [7:0] fresh_index(int bank);
+    logic [7:0] index;
+    do
+      index = 8'($urandom);
+    while (bucket_used[bank][index]);
+    bucket_used[bank][index] = 1'b1;
+    return index;
+  endfunction
+
+  function automatic logic [31:0] fresh_buckets();
+    logic [31:0] index;
+    for (int b = 0; b < 4; b++)
+      index[8 * b +: 8] = fresh_index(b);
+    return index;
+  endfunction
+
+  // most free slots, ties to the lowest bank
+  function automatic int place_entry(logic [31:0] index);
+    int best;
+    best = 0;
+    for (int b = 1; b < 4; b++)
+      if (bucket_level[b][index[8 * b +: 8]] < bucket_level[best][index[8 * best +: 8]])
+        best = b;
+    bucket_level[best][index[8 * best +: 8]]++;
+    return best;
+  endfunction
+
+  function automatic signature_t send_new(logic [31:0] index, output int bank);
+    window_t window;
+    window = hash_solver::with_index(index);
+    stimulus::send_probe(window, 0);
+    bank = place_entry(index);
+    return signature_of(window);
+  endfunction
+
+  // a group's members fill its four buckets in turn
+  task automatic fill_bucket(int bank, logic [7:0] index, int level);
+    logic [31:0] group;
+    int placed;
+    group = fresh_buckets();
+    group[8 * bank +: 8] = index;
+    while (bucket_level[bank][index] < level) begin
+      wait_room(16);
+      void'(send_new(group, placed));
+    end
+  endtask
+
+  // insert, then probes right behind it
+  task automatic send_behind(logic [31:0] first, int bank, int distance);
+    int placed;
+    void'(send_new(first, placed));
+    expect_true(placed == bank, $sformatf("bucket model: first insert went to bank %0d, not %0d", placed, bank));
+    for (int i = 1; i < distance; i++)
+      void'(send_new(fresh_buckets(), placed));
+  endtask
+
+  // The last probe wins its tie for the bank only while the first insert, still in flight, counts as one slot.
+  task automatic send_tie(int bank, int distance);
+    logic [31:0] target;
+    logic [31:0] first;
+    signature_t sig;
+    int level;
+    int placed;
+    target = fresh_buckets();
+    for (int b = 0; b < 4; b++) begin
+      if (bank == 3)
+        level = (b < 2) ? 3 : (b == 2) ? 2 : 0;
+      else
+        level = (b < bank) ? 2 : (b == bank) ? 0 : 1;
+      fill_bucket(b, target[8 * b +: 8], level);
+    end
+    first = fresh_buckets();
+    for (int b = 0; b <= bank; b++)
+      first[8 * b +: 8] = target[8 * b +: 8];
+    wait_room(4);
+    send_behind(first, bank, distance);
+    sig = send_new(target, placed);
+    expect_true(placed == bank, $sformatf("bucket model: tie went to bank %0d, not %0d", placed, bank));
+    placements.push_back('{sig: sig, index: target, bank: 2'(bank)});
+  endtask
+
+  // A group of 4 * SLOTS fills every slot of its four buckets, all with one stamp.
+  task automatic send_full_set(int stamp_bits);
+    logic [31:0] group;
+    signature_t sig;
+    int placed;
+    int previous;
+    wait_drained(3000);
+    do begin
+      previous = time_low;
+      @(posedge clk);
+    end while (time_low == previous || time_low % 64 != stamp_bits);
+    group = fresh_buckets();
+    for (int m = 0; m < 4 * SLOTS; m++)
+      sig = send_new(group, placed);
+    placements.push_back('{sig: sig, index: group, bank: 2'(placed)});
+  endtask
+
+  task automatic check_placements();
+    logic [31:0] low_half [int];
+    logic [31:0] high_half [int];
+    logic [7:0] index;
+    signature_t sig;
+    logic [14:0] stamp;
+    int key;
+    int valid_slots;
+    int found;
+    slot_results.delete();
+    foreach (placements[i])
+      for (int b = 0; b < 4; b++)
+        for (int s = 0; s < SLOTS; s++)
+          for (int half = 0; half < 2; half++) begin
+            wait_room(32);
+            stimulus::read_slot(b, placements[i].index[8 * b +: 8], s, half);
+          end
+    wait_drained(20000);
+    foreach (slot_results[i]) begin
+      key = {slot_results[i].bank, slot_results[i].index, slot_results[i].slot};
+      if (slot_results[i].half)
+        high_half[key] = slot_results[i].value;
+      else
+        low_half[key] = slot_results[i].value;
+    end
+    foreach (placements[i])
+      for (int b = 0; b < 4; b++) begin
+        index = placements[i].index[8 * b +: 8];
+        valid_slots = 0;
+        found = 0;
+        for (int s = 0; s < SLOTS; s++) begin
+          key = {2'(b), index, 3'(s)};
+          if (high_half.exists(key) && low_half.exists(key) && high_half[key][31]) begin
+            sig = {high_half[key][15:0], low_half[key]};
+            stamp = high_half[key][30:16];
+            valid_slots++;
+            if (sig == placements[i].sig)
+              found++;
+            expect_true(entries.exists(sig) && stamp >= 15'(entries[sig].stamp_low) && stamp <= 15'(entries[sig].stamp_high),
+                        $sformatf("placement: bank %0d bucket %02h slot %0d holds %012h with stamp %0d",
+                                  b, index, s, sig, stamp));
+          end
+        end
+        expect_true(valid_slots == bucket_level[b][index],
+                    $sformatf("placement: bank %0d bucket %02h holds %0d entries, expected %0d",
+                              b, index, valid_slots, bucket_level[b][index]));
+        expect_true(found == ((b == placements[i].bank) ? 1 : 0),
+                    $sformatf("placement: %012h found %0d times in bank %0d, expected in bank %0d",
+                              placements[i].sig, found, b, placements[i].bank));
+      end
+  endtask
+
   // TESTS
   window_t pool [$];
 
@@ -1002,6 +1175,46 @@ module ddf_tb;
     expect_true(count_duplicates > 60 && count_inserts > 50, "smoke: too few duplicates or inserts");
   endtask
 
+  // pairs one signature bit apart, and identical pairs
+  task automatic send_near_pairs(int bit_number, int distance);
+    signature_t flip;
+    window_t low_window;
+    window_t high_window;
+    flip = signature_t'(1) << bit_number;
+    for (int pair = 0; pair < 4; pair++) begin
+      low_window = random_window();
+      if ((signature_of(low_window) & flip) != 0)
+        low_window = low_window ^ hash_solver::change(0, flip);
+      high_window = low_window ^ hash_solver::change(0, flip);
+      stimulus::send_probe((pair == 0 || pair == 3) ? low_window : high_window, 0);
+      for (int i = 1; i < distance; i++)
+        stimulus::send_probe(random_window(), 0);
+      stimulus::send_probe((pair == 1 || pair == 3) ? low_window : high_window, 0);
+    end
+  endtask
+
+  // extreme signature behind a write to its bucket
+  task automatic send_extreme(signature_t sig, int bank, int distance);
+    logic [31:0] own;
+    logic [31:0] first;
+    window_t window;
+    stimulus::send_flush();
+    clear_buckets();
+    own = index_word(sig);
+    for (int b = 0; b < 4; b++)
+      bucket_used[b][own[8 * b +: 8]] = 1'b1;
+    first = fresh_buckets();
+    first[8 * bank +: 8] = own[8 * bank +: 8];
+    for (int b = 0; b < bank; b++)
+      fill_bucket(b, first[8 * b +: 8], 1);
+    window = hash_solver::with_signature(sig);
+    wait_room(4);
+    send_behind(first, bank, distance);
+    stimulus::send_probe(window, 0);
+    stimulus::send_probe(random_window(), 0);
+    stimulus::send_probe(window, 0);
+  endtask
+
   task automatic test_collide();
     window_t base;
     window_t window;
@@ -1028,6 +1241,25 @@ module ddf_tb;
       stimulus::send_probe(window, 0);
     end
     wait_drained(1000);
+
+    // signatures one bit apart, one to three packets apart
+    for (int bit_number = 0; bit_number < 48; bit_number++)
+      for (int distance = 1; distance <= 3; distance++) begin
+        wait_room(8);
+        send_near_pairs(bit_number, distance);
+      end
+    wait_drained(3000);
+
+    // extreme signatures against a write to their bucket
+    stimulus::write_register(ADDRESS_AGE_LIMIT, MAX_AGE_LIMIT);
+    for (int bank = 0; bank < 4; bank++)
+      for (int distance = 1; distance <= 4; distance++) begin
+        send_extreme('0, bank, distance);
+        send_extreme('1, bank, distance);
+      end
+    stimulus::write_register(ADDRESS_AGE_LIMIT, RESET_AGE_LIMIT);
+    stimulus::send_flush();
+    wait_drained(3000);
 
     // shared buckets in some banks
     for (int pattern = 0; pattern < 4; pattern++) begin
@@ -1066,6 +1298,7 @@ module ddf_tb;
     end
     wait_drained(3000);
     wait_cycles(200);
+    stimulus::write_register(ADDRESS_STATUS, 32'h0);
     stimulus::read_register(ADDRESS_STATUS);
     stimulus::read_register(ADDRESS_DROPS);
     stimulus::read_register(ADDRESS_STASH_LEVEL);
@@ -1086,6 +1319,16 @@ module ddf_tb;
     stimulus::read_counters();
     wait_drained(2000);
     expect_true(count_drops == 16, $sformatf("collide: %0d inserts dropped, expected 16", count_drops));
+
+    // enough dropped members to carry DROPS past bit 6
+    for (int m = capacity + 9; m <= capacity + 72; m++) begin
+      wait_room(12);
+      stimulus::send_probe(collision_set::window(base, m), 1);
+    end
+    stimulus::read_register(ADDRESS_DROPS);
+    stimulus::read_register(ADDRESS_STATUS);
+    wait_drained(3000);
+    expect_true(count_drops == 80, $sformatf("collide: %0d inserts dropped, expected 80", count_drops));
 
     // expiry with the scrubber running: nothing expired may match
     stimulus::write_register(ADDRESS_AGE_LIMIT, 1);
@@ -1570,6 +1813,14 @@ module ddf_tb;
     stimulus::read_register(ADDRESS_STATUS);
     wait_drained(1000);
 
+    // a STATUS write neither clears nor sets the sticky bits
+    stimulus::send_misframed(1, 4'h3);
+    stimulus::write_register(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    stimulus::read_register(ADDRESS_STATUS);
+    stimulus::write_register(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    stimulus::read_register(ADDRESS_STATUS);
+    wait_drained(1000);
+
     // hdr_last on the wrong beat
     window = pool[2];
     stimulus::push_beat(window[255:0], stimulus::probe_desc(0), 1'b1);
@@ -1736,6 +1987,21 @@ module ddf_tb;
                 $sformatf("readback: %0d slots valid and stash level %0d for %0d entries",
                           valid_slots, register_results[0], entries.num()));
 
+    // bank choice with inserts in flight, and stamps in every slot
+    stimulus::send_flush();
+    clear_buckets();
+    placements.delete();
+    for (int bank = 0; bank < 4; bank++)
+      for (int distance = 1; distance <= 4; distance++)
+        send_tie(bank, distance);
+
+    // low stamp bits all ones, then all zeros
+    send_full_set(63);
+    send_full_set(0);
+    wait_drained(3000);
+    wait_cycles(100);
+    check_placements();
+
     // core reset, then every slot reads back empty
     pulse_core_reset(CORE_RESET_CYCLES);
     wait_ready();
@@ -1795,6 +2061,8 @@ module ddf_tb;
       tick_late[i] = 0.0;
     end
     reset_model();
+    clear_buckets();
+    placements.delete();
     group_active = 1'b0;
     group_index = '0;
     count_new = 0;
@@ -1826,6 +2094,7 @@ module ddf_tb;
     max_outstanding = 0;
     last_progress = 0;
     hash_model::build();
+    hash_solver::build();
     check_hash();
 
     // ports and clocks

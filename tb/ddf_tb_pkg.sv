@@ -127,6 +127,79 @@ package ddf_tb_pkg;
     endfunction
   endclass
 
+  // Row reduction over the hash columns, for windows of a chosen signature or index word under an all-ones profile.
+  // Space 0 is the signature and space 1 the index word.
+  class hash_solver;
+    static logic [47:0] pivot_vector [2][48];
+    static window_t     pivot_window [2][48];
+    static bit          pivot_found [2][48];
+
+    static function logic [47:0] image(int space, int column);
+      if (space == 0)
+        return hash_model::column_of[column];
+      return 48'(hash_model::index_word(hash_model::column_of[column]));
+    endfunction
+
+    static function void build();
+      logic [47:0] vector;
+      window_t combination;
+      bit placed;
+      for (int space = 0; space < 2; space++)
+        for (int row = 0; row < 48; row++)
+          pivot_found[space][row] = 1'b0;
+      for (int space = 0; space < 2; space++)
+        for (int j = 0; j < 512; j++) begin
+          vector = image(space, j);
+          combination = one_bit(j);
+          placed = 1'b0;
+          for (int row = 47; row >= 0; row--)
+            if (!placed && vector[row]) begin
+              if (pivot_found[space][row]) begin
+                vector = vector ^ pivot_vector[space][row];
+                combination = combination ^ pivot_window[space][row];
+              end else begin
+                pivot_found[space][row] = 1'b1;
+                pivot_vector[space][row] = vector;
+                pivot_window[space][row] = combination;
+                placed = 1'b1;
+              end
+            end
+        end
+    endfunction
+
+    static function int rank(int space);
+      int count;
+      count = 0;
+      for (int row = 0; row < 48; row++)
+        count += int'(pivot_found[space][row]);
+      return count;
+    endfunction
+
+    // window bits to flip so that the image changes by difference
+    static function window_t change(int space, logic [47:0] difference);
+      window_t combination;
+      combination = '0;
+      for (int row = 47; row >= 0; row--)
+        if (difference[row] && pivot_found[space][row]) begin
+          difference = difference ^ pivot_vector[space][row];
+          combination = combination ^ pivot_window[space][row];
+        end
+      return combination;
+    endfunction
+
+    static function window_t with_signature(signature_t sig);
+      window_t window;
+      window = random_data::window();
+      return window ^ change(0, sig ^ hash_model::signature_of(window));
+    endfunction
+
+    static function window_t with_index(logic [31:0] index);
+      window_t window;
+      window = random_data::window();
+      return window ^ change(1, 48'(index ^ hash_model::index_word(hash_model::signature_of(window))));
+    endfunction
+  endclass
+
   // The hash is linear, so windows that differ by a kernel vector of the index map share their buckets.
   class collision_set;
     static int      bits [$];
