@@ -106,7 +106,7 @@ Age. An entry carries the stamp of the probe that inserted it. Its age for a pro
 
 Duplicate. A probe is a duplicate when the last earlier probe with the same signature and ``recorded`` high and ``duplicate`` low (its inserter, since the last flush or core reset) is fresh for it. Otherwise it is new.
 
-Insert. A new probe inserts its signature with its snapshot time as stamp. The insert is dropped, and ``recorded`` is low, only when the stash has no free entry: 16 held in revision A, 12 or more held in revision B. A dropped insert sets the status bit and counts in DROPS. Inserts are never lost later: an entry leaves the table only by expiry, flush or core reset.
+Insert. A new probe inserts its signature with its snapshot time as stamp. The insert is dropped, and ``recorded`` is low, only when the stash has no free entry: 16 held in revision A, 12 or more held in revision B. An expired stash entry matches nothing but stays held until the insert engine next visits it, within a few hundred cycles. A dropped insert sets the status bit and counts in DROPS. Inserts are never lost later: an entry leaves the table only by expiry, flush or core reset.
 
 Expired entries. An entry that has been expired under the age limit in force at any time may be removed at any later time by the scrubber or overwritten by an insert. If the limit is then raised so that the entry is fresh again, a later probe with its signature may be reported as duplicate or as new: the order is free. The maximum age limit is 16383, and the scrubber visits every bucket often enough that no stamp wraps into looking fresh.
 

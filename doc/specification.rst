@@ -193,9 +193,11 @@ The engine moves stash entries back into the table:
 - The engine takes the stash entries that are not on a chain in turn, and visits each again within a few
   hundred cycles.
 
-Stash entries age out like slots. An expired stash entry is free, except that an entry with a step in flight
-stays occupied even if it expires, until its step has been written. Otherwise a new insert could take it
-during the step, the kick's swap would then overwrite it, and one of the two entries would be lost.
+Stash entries age out like slots: an expired entry matches no probe. It stays held, and counts towards the
+drop level, until a chain step visits it and frees it. A new insert only ever takes an entry that is not held,
+so an entry with a step in flight is never given away while it expires. Otherwise a new insert could take it
+during the step, the kick's swap would then overwrite it, and one of the two entries would be lost. The drop
+level counts held entries, because revision B re-drives the drop net from that count.
 
 Four chains were chosen from a slot-level estimate made for the plan, at 90% occupancy with one miss every
 two cycles. The cycle-level model (Reference model) agrees that four chains lose no insert at ``SLOTS`` = 4
