@@ -51,3 +51,13 @@ model:
 # CONTINUOUS INTEGRATION
 ci:
 	THREADS=$(THREADS) bash scripts/ci_steps.sh
+
+# FOUR-STATE RESET CHECK
+# Icarus on the synthesized netlists: hdr_ready and vrd_valid must be known from the eighth reset cycle on.
+.PHONY: xcheck xcheck-case
+xcheck: synth
+	bash scripts/reset_xcheck.sh
+
+# Without a reset the check must fail.
+xcheck-case: synth
+	! bash scripts/reset_xcheck.sh +skip_reset

@@ -45,6 +45,10 @@ step synth make synth THREADS="$threads"
 # and its report is then held to the floorplan and scan targets.
 step place-global-ddf_bank make pnr-ci THREADS="$threads" PNR_THREADS="$threads"
 
+# FOUR-STATE RESET CHECK
+step reset-xcheck make xcheck
+step reset-xcheck-case make xcheck-case
+
 # The floorplan check must refuse the kept bad report.
 step floorplan-check-case make check-floorplan-case
 
