@@ -17,4 +17,5 @@ top placement, committed SDC ddf_top  detailed placement -183.0  -138,133.0     
 first synthesis              ddf_bank synthesis                                               385.7         synthesis_first.rst
 first synthesis              ddf_sig  synthesis                                               2066.9        synthesis_first.rst
 second synthesis             ddf_top  synthesis                                               3554.4        synthesis_first.rst
+top placement, RTL fix       ddf_top  detailed placement -0.05   -0.05                        4369.8        ddf_top_place_rtl_fix.rst
 ============================ ======== ================== ======= ========== ==== ======== === ============= ===============================
