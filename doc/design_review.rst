@@ -37,8 +37,10 @@ review of the fixed plan, and the rows marked suspected were folded into the pla
        write between a probe's bank compare and its stash compare made the verdict depend on where the
        entry lay.
      - serious
-     - Table entries carry stamp and valid and use the bank's test. Every probe carries one snapshot of
-       time and limit, taken at T0.
+     - Every probe carries one snapshot of time and limit, taken at issue, and every compare made for it
+       (bank slots, stash, the probes two to six cycles ahead of it) uses that snapshot and the bank's
+       valid-and-fresh test. The recent-write table holds bank, index and slot only, and a signature on
+       its way into the table is caught by the compare with the earlier probe that wrote it.
      - ``ages`` (limits 0, 1 and the maximum, duplicates across a tick), ``config`` (age-limit change in
        traffic), ``collide`` (duplicates two cycles apart), ``reset_timebase``, all against the model
    * - R4
@@ -58,8 +60,9 @@ review of the fixed plan, and the rows marked suspected were folded into the pla
      - Each table entry is kept for the longest read-to-decision latency of any requester (six cycles). A
        kick step's reads are granted in one cycle, and kick and scrub decisions apply the table and skip the
        slots it names.
-     - ``collide`` (scrub and kick reads of a bucket just before a probe's write, kick and stash stress),
-       model
+     - ``collide`` (kick and stash stress with expiry), ``readback`` (no signature held twice, bank choice
+       with inserts in flight), model. No directed case places a scrub or kick read exactly two cycles
+       before a probe's write, because the bench cannot steer the engine's timing from the ports.
    * - R6
      - Writes use only odd cycles, so each register added to the loop moves the write onto a probe cycle
        and costs two cycles, and the loop reached 11 cycles against the limit of 10. The compare stage was
@@ -67,7 +70,7 @@ review of the fixed plan, and the rows marked suspected were folded into the pla
      - serious
      - The macro output register and the top capture register are in from the start, the decision has two
        cycles, the forward mask is computed in the top, and the loop is nine cycles.
-     - RTL assertion (loop bound of 10 cycles), placed run (planned) for slow-corner timing of T3 and the
+     - RTL assertion (loop bound of 10 cycles), placed runs (``runs/``) for slow-corner timing of T3 and the
        decision
    * - R7
      - The logic described for the bank is about 3,100 to 3,400 cells against the estimate of 21,000, and
@@ -75,7 +78,7 @@ review of the fixed plan, and the rows marked suspected were folded into the pla
      - serious
      - A macro-dominated bank of about 84 x 46 um, the die re-derived at about 299 x 116 um, and the
        planned size corrected from the first synthesis without adding logic.
-     - first synthesis counts in runs/ (planned), placed run (planned) for the bank's utilization
+     - first synthesis counts (``runs/synthesis_first.rst``), bank placement and ``scripts/check_floorplan.py`` for the bank's utilization
    * - R8
      - The channel area within 30 um of the crossing is 1,296 um2. The stash, its match, the table and the
        issue and capture registers need about 909 um2 as flops alone and about 1,650 um2 with logic, tree
@@ -83,14 +86,14 @@ review of the fixed plan, and the rows marked suspected were folded into the pla
      - serious
      - Only the capture registers, the decision and the issue registers sit at the crossing. The stash and
        the table lie along the arms, with their matches started at T0.
-     - placed run (planned) for the top's utilization, distances and slow-corner timing of the decision
+     - top placements (``runs/ddf_top_place.rst``, ``runs/ddf_top_place_rtl_fix.rst``) for the top's utilization, distances and slow-corner timing of the decision
    * - R9
      - Synthesis counts ``DFFHQNx1``, and the swap to ``SDFHx1`` adds 0.073 um2 a flop, which moves the
        signature partition from 46% to about 48%.
      - minor
      - Outlines are sized with scan-flop areas and an allowance for the ``scan_en`` tree (Specification,
        Sizes and margins).
-     - placed run (planned) for utilization after the swap
+     - placement runs, which measure utilization after the swap (``runs/``)
    * - R10
      - The kit's 256x64 model writes the OR of old and new data and reads X when not enabled, so a new entry
        written over an expired slot reads back as the OR of both. The 64x256 model is a stub.
@@ -169,5 +172,5 @@ review of the fixed plan, and the rows marked suspected were folded into the pla
      - The insert decision may not fit one cycle at RVT.
      - suspected
      - The decision has two cycles, T5 and T6.
-     - RTL assertion (loop bound of 10 cycles), placed run (planned) for slow-corner timing of the
+     - RTL assertion (loop bound of 10 cycles), top placement (``runs/ddf_top_place_rtl_fix.rst``) for slow-corner timing of the
        decision

@@ -116,20 +116,21 @@ Bank forwarding
   bits.
 
 Recent-write table
-  Each entry holds one issued write: bank, index, slot and the written entry (signature, stamp, valid). A
-  clear is an entry with valid low. An entry is kept for six cycles, the cycle of its write and the five
-  after it. Six cycles is the longest time from a read's launch to its decision (T0 to T6), which is the same
-  for probes, kick steps and scrubs, so every read that reached the bank before the write is decided with
-  it. The table holds as many entries as the arbiter can grant writes in that window.
+  Each entry holds one issued write: bank, index and slot. An entry is kept for six cycles, the cycle of
+  its write and the five after it, which is the longest time from a read's launch to its decision (T0 to
+  T6) for probes, kick steps and scrubs alike, so every read that reached the bank before the write is
+  decided with it. Writes go only in odd slots, so the table holds three entries per bank, shifted after
+  each write slot. A slot named in the table counts as occupied. It is never chosen for an insert or as a
+  victim and never scrubbed, even when its write was a clear.
 
-  A signature match in the table counts only when the entry is valid and fresh under the probe's snapshot,
-  by the same test as the bank's. A slot named in the table counts as occupied. It is never chosen as a
-  victim and never scrubbed, even when its entry is a clear.
+  The table does not hold the written entry. A signature that is still on its way into the table is caught
+  by the compares below (duplicates in flight, stash), so the table needs no 48-bit compares.
 
 Delayed writes
-  A kick write or a scrub clear can lose its slot to a new-insert write and wait. While it waits, its
-  decision is checked against the table every cycle. If a newer write has taken its slot, the write is not
-  issued and the step or scrub is repeated.
+  Kick steps and scrubs read and write only in odd slots. A kick write or a scrub clear can lose its slot
+  to a new-insert write. A chain whose write is lost reads the same buckets again and decides afresh, and a
+  scrub clear that loses its slot is dropped and the bucket is visited again later. A probe avoids the bank
+  that the engine's next write needs when another bank has a free slot.
 
 Requesters
   The reads of one kick step are granted together in one cycle, on those of its banks that the cycle's
@@ -138,9 +139,11 @@ Requesters
 
 Duplicates in flight
   Two packets with one signature two cycles apart give one new and one duplicate verdict. The first is
-  decided at T6 and issues its write at T7. The second reads the bank two cycles later but before the write
-  lands, and its decision, two cycles after the first, finds the write in the table. The table catches the
-  second packet, not the bank.
+  decided at T6 and issues its write at T7. The second reads the bank before the write lands. Every probe's
+  signature is therefore compared with the probes two, four and six cycles ahead of it (at its T0), and a
+  match with one of them that was decided new and recorded, and fresh under the later probe's snapshot,
+  makes the later probe a duplicate. A victim swapped into the stash while a probe is in flight is compared
+  with that probe in the cycle of the swap.
 
 Stash
   Every probe matches all 16 stash entries, valid and fresh under its snapshot. The match starts at T0, and
@@ -155,8 +158,10 @@ Age-out
 
 Scrubber
   The scrubber visits every bucket at least once every 2^13 ticks and clears expired slots through the
-  arbiter and the recent-write table like any write. Its pace is set for that bound, and when a bucket's
-  deadline is near the scrub request is granted first. Heavy traffic cannot starve it.
+  arbiter and the recent-write table like any write. It owes one bucket visit for every advance of the
+  coarse time, and once it owes two it takes chain 0's write slot ahead of the engine. It still yields to
+  new-insert writes, so the bound holds for every traffic pattern that leaves one bank of a write slot free,
+  which full-rate traffic does (one new-insert write a slot), but it is not proved against every sequence.
 
 No stamp can wrap into looking fresh. A coarse-time unit is ``PRESCALE + 1`` ticks, so 2^13 ticks are at most
 2^13 units. At every visit, a slot is either cleared or has an age of at most the limit, which is at most
