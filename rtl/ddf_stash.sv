@@ -183,6 +183,10 @@ module ddf_stash
       assert (held[remove_number] && claimed[remove_number]);
     if (rst_n)
       assert ((claim_set & ~(held & ~claimed)) == '0);
+
+    // An entry with a step in flight is never given to a new insert, even once it has expired.
+    if (rst_n)
+      assert ((insert_here & claimed) == '0);
   end
 
 endmodule
