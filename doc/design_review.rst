@@ -131,8 +131,10 @@ review of the fixed plan, and the rows marked suspected were folded into the pla
      - A stash entry that expires during its kick step is given to a new insert. The kick's swap then
        overwrites it, and one of the two entries is lost.
      - serious
-     - An entry with a step in flight is occupied even if it has expired.
-     - ``collide`` (kick and stash stress), ``ages``, model
+     - An expired stash entry stays held until its own chain step frees it, and a new insert takes only
+       entries that are not held, so an entry with a step in flight is never given away.
+     - RTL assertion in ``ddf_stash`` (no insert into an entry with a step in flight), checked in every
+       bench run; ``collide`` (kick and stash stress with expiry), model
    * - S4
      - A misframed packet produced no word, so its credit never returned, and enough misframed packets
        would hang the input.
