@@ -52,6 +52,7 @@ module ddf_tb;
 
   // CLOCKS AND PORTS
   real          clk_period;
+  real          tb_clk_period;   // shortened only to bring the coarse time to its wrap
   logic         clk;
   logic         tb_clk;
   logic         rst_n;
@@ -328,6 +329,7 @@ module ddf_tb;
   int           bucket_count [4][256];
   int           full_inserts;
   int           member_inserts;
+  int           shared_inserts;   // other entries that can take a slot in the group's buckets
   signature_t   member_list [$];
   bit           group_active;
   logic [31:0]  group_index;
@@ -340,6 +342,7 @@ module ddf_tb;
     entries.delete();
     member_list.delete();
     member_inserts = 0;
+    shared_inserts = 0;
     full_inserts = 0;
     for (int b = 0; b < 4; b++)
       for (int i = 0; i < 256; i++)
@@ -371,11 +374,28 @@ module ddf_tb;
     return group_active && index_word(sig) == group_index;
   endfunction
 
+  function automatic bit shares_bucket(signature_t sig);
+    logic [31:0] index;
+    index = index_word(sig);
+    for (int b = 0; b < 4; b++)
+      if (index[8 * b +: 8] == group_index[8 * b +: 8])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void start_group(logic [31:0] index);
+    group_index = index;
+    group_active = 1'b1;
+    foreach (entries[sig])
+      if (!is_member(sig) && shares_bucket(sig))
+        shared_inserts++;
+  endfunction
+
   function automatic int stash_bound();
     int bound;
     bound = full_inserts;
-    if (member_inserts > BUCKET_SLOTS)
-      bound += member_inserts - BUCKET_SLOTS;
+    if (member_inserts + shared_inserts > BUCKET_SLOTS)
+      bound += member_inserts + shared_inserts - BUCKET_SLOTS;
     return (bound > STASH_ENTRIES) ? STASH_ENTRIES : bound;
   endfunction
 
@@ -420,6 +440,8 @@ module ddf_tb;
         member_list.push_back(sig);
       member_inserts++;
     end else begin
+      if (group_active && shares_bucket(sig))
+        shared_inserts++;
       full = 1'b1;
       for (int b = 0; b < 4; b++)
         if (bucket_count[b][index[8 * b +: 8]] < SLOTS)
@@ -432,6 +454,11 @@ module ddf_tb;
     entries[sig] = entry;
     if (stash_bound() > 0)
       stash_ever = 1'b1;
+  endfunction
+
+  // a stamp read back from a slot against the bounds of its entry, across the wrap
+  function automatic bit stamp_within(logic [14:0] stamp, entry_t entry);
+    return 15'(stamp - 15'(entry.stamp_low)) <= 15'(entry.stamp_high - entry.stamp_low);
   endfunction
 
   // VERDICT CHECKS
@@ -936,6 +963,20 @@ module ddf_tb;
       @(negedge clk);
   endtask
 
+  task automatic wait_time(int target);
+    while (time_low < target)
+      @(posedge clk);
+  endtask
+
+  // The timebase runs fast only while the table is empty, to bring the coarse time near its wrap in a short run.
+  // Ticks are then 8 core cycles apart, still more than the tick synchronizer needs.
+  task automatic run_time_to(int target);
+    tb_clk_period = 8.0 * clk_period / TICK_DIVIDE;
+    while (time_high < target)
+      @(posedge clk);
+    tb_clk_period = TB_CLK_PERIOD;
+  endtask
+
   // COLLISION SETS
   function automatic window_t background_window();
     window_t window;
@@ -1070,6 +1111,21 @@ module ddf_tb;
     placements.push_back('{sig: sig, index: group, bank: 2'(placed)});
   endtask
 
+  // every slot of four fresh buckets, in the order that the bucket model places them
+  function automatic void send_group(ref window_t members [$]);
+    logic [31:0] group;
+    window_t window;
+    int placed;
+    group = fresh_buckets();
+    for (int m = 0; m < 4 * SLOTS; m++) begin
+      window = hash_solver::with_index(group);
+      stimulus::send_probe(window, 0);
+      members.push_back(window);
+      placed = place_entry(group);
+    end
+    placements.push_back('{sig: signature_of(window), index: group, bank: 2'(placed)});
+  endfunction
+
   task automatic check_placements();
     logic [31:0] low_half [int];
     logic [31:0] high_half [int];
@@ -1108,7 +1164,7 @@ module ddf_tb;
             valid_slots++;
             if (sig == placements[i].sig)
               found++;
-            expect_true(entries.exists(sig) && stamp >= 15'(entries[sig].stamp_low) && stamp <= 15'(entries[sig].stamp_high),
+            expect_true(entries.exists(sig) && stamp_within(stamp, entries[sig]),
                         $sformatf("placement: bank %0d bucket %02h slot %0d holds %012h with stamp %0d",
                                   b, index, s, sig, stamp));
           end
@@ -1287,8 +1343,7 @@ module ddf_tb;
     collision_set::share_buckets(4'b1111);
     expect_true(collision_set::kernel.size() >= 8, $sformatf("collision kernel of %0d vectors", collision_set::kernel.size()));
     base = random_window();
-    group_index = index_word(signature_of(base & collision_set::mask));
-    group_active = 1'b1;
+    start_group(index_word(signature_of(base & collision_set::mask)));
     capacity = BUCKET_SLOTS + DROP_LEVEL;
     for (int m = 1; m <= capacity + 8; m++) begin
       wait_room(12);
@@ -1334,6 +1389,16 @@ module ddf_tb;
     stimulus::write_register(ADDRESS_AGE_LIMIT, 1);
     wait_drained(500);
     wait_cycles(int'(3.2 * TICK_PERIOD / clk_period));
+
+    // The engine frees an expired stash entry within a few hundred cycles, so an idle stash is empty by now.
+    wait_cycles(1000);
+    keep_register_results = 1'b1;
+    register_results.delete();
+    stimulus::read_register(ADDRESS_STASH_LEVEL);
+    wait_drained(500);
+    keep_register_results = 1'b0;
+    expect_true(register_results.size() == 1 && register_results[0] == 0,
+                $sformatf("collide: %0d stash entries held long after they expired", register_results[0]));
     for (int m = 1; m <= capacity; m++) begin
       wait_room(12);
       stimulus::send_probe(collision_set::window(base, m), 1);
@@ -1361,8 +1426,7 @@ module ddf_tb;
     stimulus::write_profile(2, collision_set::mask);
     collision_set::share_buckets(4'b1111);
     base = random_window();
-    group_index = index_word(signature_of(base & collision_set::mask));
-    group_active = 1'b1;
+    start_group(index_word(signature_of(base & collision_set::mask)));
     capacity = BUCKET_SLOTS + DROP_LEVEL;
     wait_drained(1000);
     for (int m = 1; m <= capacity + 3; m++) begin
@@ -1451,8 +1515,7 @@ module ddf_tb;
     // drop and framing events against STATUS reads
     collision_set::share_buckets(4'b1111);
     base = random_window();
-    group_index = index_word(signature_of(base & collision_set::mask));
-    group_active = 1'b1;
+    start_group(index_word(signature_of(base & collision_set::mask)));
     for (int m = 1; m <= BUCKET_SLOTS + DROP_LEVEL + 4; m++) begin
       wait_room(12);
       stimulus::send_probe(collision_set::window(base, m), 3);
@@ -1714,6 +1777,9 @@ module ddf_tb;
 
   task automatic test_ages();
     window_t kept [$];
+    window_t expired [$];
+    window_t fresh_before [$];
+    window_t fresh_after [$];
     stimulus::write_profile(0, '1);
     wait_drained(2000);
     ready_percent = 100;
@@ -1789,6 +1855,38 @@ module ddf_tb;
       stimulus::send_probe(kept[i], 0);
     foreach (kept[i])
       stimulus::send_probe(kept[i], 0);
+    stimulus::read_counters();
+    wait_drained(2000);
+
+    // across the wrap of the coarse time, in every slot of one bucket in each bank
+    stimulus::write_register(ADDRESS_AGE_LIMIT, 200);
+    stimulus::send_flush();
+    wait_drained(2000);
+    clear_buckets();
+    placements.delete();
+    run_time_to(32768 - 180);
+    wait_time(32768 - 168);
+    send_group(expired);
+    wait_time(32768 - 68);
+    send_group(fresh_before);
+    wait_drained(500);
+    check_placements();
+    wait_time(32768 + 10);
+    send_group(fresh_after);
+    wait_drained(500);
+
+    // The coarse time is now below the limit, so the fresh window wraps through zero. The first group is at least
+    // 208 units old and must miss in every slot.
+    wait_time(32768 + 40);
+    foreach (expired[i])
+      stimulus::send_probe(expired[i], 0);
+    foreach (fresh_before[i])
+      stimulus::send_probe(fresh_before[i], 0);
+    foreach (fresh_after[i])
+      stimulus::send_probe(fresh_after[i], 0);
+    wait_drained(1000);
+    expect_true(time_high < 32768 + 200, "ages: the probes across the wrap came after the fresh window stopped wrapping");
+    stimulus::read_register(ADDRESS_TIME);
     stimulus::read_counters();
     wait_drained(2000);
   endtask
@@ -1976,8 +2074,7 @@ module ddf_tb;
             expect_true(index[8 * upper[i].bank +: 8] == upper[i].index,
                         $sformatf("readback: %012h in bank %0d bucket %02h", sig, upper[i].bank, upper[i].index));
             if (entries.exists(sig))
-              expect_true(upper[i].value[30:16] >= 15'(entries[sig].stamp_low)
-                          && upper[i].value[30:16] <= 15'(entries[sig].stamp_high),
+              expect_true(stamp_within(upper[i].value[30:16], entries[sig]),
                           $sformatf("readback: %012h has stamp %0d", sig, upper[i].value[30:16]));
             expect_true(!found.exists(sig), $sformatf("readback: %012h held twice", sig));
             found[sig] = 1;
@@ -2026,6 +2123,7 @@ module ddf_tb;
     error_count = 0;
     max_errors = 5;
     clk_period = 0.84;
+    tb_clk_period = TB_CLK_PERIOD;
     test_name = "smoke";
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
@@ -2113,11 +2211,12 @@ module ddf_tb;
       forever #(clk_period / 2.0) clk = ~clk;
       begin
         #(0.37 + 0.01 * (seed % 50));
-        forever #(TB_CLK_PERIOD / 2.0) tb_clk = ~tb_clk;
+        forever #(tb_clk_period / 2.0) tb_clk = ~tb_clk;
       end
     join_none
 
     case (test_name)
+      "ages": watchdog_cycles = 400000;
       "reset_min", "workload": watchdog_cycles = 80000;
       "readback": watchdog_cycles = 150000;
       default: watchdog_cycles = 40000;
