@@ -61,3 +61,6 @@ xcheck: synth
 # Without a reset the check must fail.
 xcheck-case: synth
 	! bash scripts/reset_xcheck.sh +skip_reset
+
+# SCAN SHIFT AND REVISION B HOOK CHECKS
+-include flow/checks.mk

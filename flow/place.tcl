@@ -15,6 +15,19 @@ set scan_chains [dict get {
 set asynchronous_ports [dict get {ddf_bank {} ddf_sig {} ddf_top {rst_n tb_rst_n}} $level]
 set placement_density [dict get {ddf_bank 0.62 ddf_sig 0.56 ddf_top 0.50} $level]
 
+# REVISION B HOOKS
+# The kept buffers and their nets must reach the routed database as they
+# are, because the metal-only respin reconnects them. Repair would
+# otherwise remove or resize them.
+set hooks [get_cells -quiet *u_keep_*.u_keep]
+if {$level == "ddf_top" && [llength $hooks] != 3} {
+  error "expected the three revision B hook buffers, found [llength $hooks]"
+}
+foreach hook $hooks {
+  set_dont_touch $hook
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $hook -filter "direction == output"]]
+}
+
 set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
 set_dont_use $::env(DONT_USE_CELLS)
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]

@@ -49,6 +49,11 @@ step place-global-ddf_bank make pnr-ci THREADS="$threads" PNR_THREADS="$threads"
 step reset-xcheck make xcheck
 step reset-xcheck-case make xcheck-case
 
+# REVISION B HOOKS
+# The three kept nets must be in the top's netlist with their function, and a netlist made without keep must fail.
+step check-hooks make check-hooks
+step check-hooks-case make check-hooks-case
+
 # The floorplan check must refuse the kept bad report.
 step floorplan-check-case make check-floorplan-case
 
