@@ -51,7 +51,8 @@ review of the fixed plan, and the rows marked suspected were folded into the pla
      - The drop net, ``chain_limit`` and the status read strobe are each a named net driven by one cell,
        kept in synthesis and ``dont_touch`` in the flow. The sticky bit's spare flop is on an ungated clock
        leaf.
-     - kept-net check on A's netlist (planned, after the first synthesis), revision B script (planned)
+     - ``scripts/check_hooks.py`` on A's netlist (``make check-hooks``, in CI), seen to fail on a netlist
+       synthesized without keep (``make check-hooks-case``); revision B script (planned)
    * - R5
      - A scrub read was decided after the recent-write table had dropped a probe's write to the same slot,
        so the scrub cleared the new entry and a later copy of the packet was called new. A kick read lost

@@ -36,14 +36,15 @@ Closed:
 - Self-checking top-level testbench, twelve runs, all passing on the RTL; `signoff run --only lock,design,bench` passes at every level.
 - Constraints for both modes at every level; `signoff run --early` passes on every level.
 - Physical flow through placement at every level, with scan chains stitched by location, spares and the floorplan and scan target check.
+- Revision B's three kept nets (drop, status read strobe, chain limit) are checked with their function on the top's netlist by `make check-hooks`, in CI, which fails on a netlist synthesized without keep. Placement keeps them with dont_touch.
+- A four-state reset check (Icarus) on the synthesized netlists, in CI.
 
 Open (each with its figure in `signoff/pending` where `signoff` judges it):
 - Clock trees, routing, fill, GDS, hand-off views and a full `signoff` run at every level; hold at SS and FF, IR drop, DRC and LVS are therefore not measured.
 - Mutation check: the top catches 25 of 30 (26 needed) and the bank 21 of 30 and 10 of 20 in control logic (26 and 14 needed). The signature partition passes. Both misses are in `signoff/pending`.
 - Coverage is measured (it passes at the top) but is not yet in CI, which takes it from RTL freeze on.
 - The RTL loses 300 inserts per million at 89.5% occupancy in the bench's workload, where the reference model at the same `SLOTS` loses none. Drops are legal only when the stash holds 16 entries, so the bench accepts them; the difference between the engine and the model is not yet explained.
-- The kept-net check for revision B (finding R4: the drop net, the chain-limit net and the status read strobe, each one named net driven by one cell) is not written yet. The three nets are present in the top's netlist as `u_stash.u_keep_full`, `u_engine.u_keep_chain_limit` and `u_regs.u_keep_status_read`.
-- Scan shift simulation through every chain and flat timing of the whole hierarchy are not written yet.
+- Flat timing of the whole hierarchy is not written yet. The scan shift simulation (`make scan-shift`) passes on the placed netlists of the earlier top placement but is not in CI, because it needs every level placed and takes about 11 minutes.
 - The locked `cells` figures are twice the requirements' estimates, which loosens the size check (`signoff/pending`, `size_limits`).
 - Revision B is not started.
 
