@@ -190,9 +190,11 @@ The engine moves stash entries back into the table:
 - A step reads the entry's buckets in the banks that it did not come from and that the slot leaves free.
   Each read names a slot picked by an LFSR (``req_pick``), and the bank returns that slot's entry.
 - If a read bucket has a free slot, the entry is written there, its stash entry is freed and the chain ends.
-- Otherwise the LFSR chooses one of the picked slots that is not named in the table. The entry is written
-  over it and the victim is swapped into the stash entry, to be carried on by the next step.
-- If every picked slot is named in the table, the step ends without a kick.
+- Otherwise the LFSR chooses one of the banks read, starting from a random bank, and takes that bank's
+  picked slot as the victim. The entry is written over it and the victim is swapped into the stash entry,
+  to be carried on by the next step.
+- If the chosen victim slot is named in the table, the step ends without a kick and the entry waits for
+  its next step.
 - After eight kicks the current entry stays in the stash and waits its turn again. The OR of the four
   chains' eighth kicks is the net ``chain_limit``.
 - The engine takes the stash entries that are not on a chain in turn, and visits each again within a few
