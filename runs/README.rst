@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run of the physical flow that was kept or that decided something. Slack is setup slack at SS 0.63 V 100 C with the SDC's 5% derates and 25 ps uncertainty, on ideal clocks and placement estimates of the wires. The SRAM views are typical only and the top reads its partitions from abstracts of their placed state, so every figure is an estimate. Hold, overflow and DRC are left blank until the flow reaches the clock tree and routing.
+One row for each run of the physical flow that was kept or that decided something. Slack is setup slack at SS 0.63 V 100 C with the SDC's 5% derates and 25 ps uncertainty, on ideal clocks and placement estimates of the wires. The SRAM views are typical only and the top reads its partitions from abstracts of their placed state, so every figure is an estimate. Hold, overflow and DRC are left blank until the flow reaches the clock tree and routing. From the clock tree on, slack is read on the propagated tree, hold is the worst hold slack at FF, and the partitions' figures come from one session with SS, TT and FF loaded.
 
 ============================ ======== ================== ======= ========== ==== ======== === ============= ===============================
 run                          level    stage reached      WNS ps  TNS ps     hold overflow DRC cell area um2 record
@@ -18,4 +18,9 @@ first synthesis              ddf_bank synthesis                                 
 first synthesis              ddf_sig  synthesis                                               2066.9        synthesis_first.rst
 second synthesis             ddf_top  synthesis                                               3554.4        synthesis_first.rst
 top placement, RTL fix       ddf_top  detailed placement -0.05   -0.05                        4369.8        ddf_top_place_rtl_fix.rst
+bank clock tree              ddf_bank clock tree         0.0     0          10.1               559.5         ddf_bank_route_congestion.rst
+bank global route            ddf_bank global route                               148          559.5         ddf_bank_route_congestion.rst
+sig clock tree               ddf_sig  clock tree         0.0     0          9.8                2363.7        ddf_sig_route.rst
+sig global route             ddf_sig  global route                               0            2363.7        ddf_sig_route.rst
+top placement, hooks kept    ddf_top  detailed placement -23.8   -232.8                       4386.8        ddf_top_place_rtl_fix.rst
 ============================ ======== ================== ======= ========== ==== ======== === ============= ===============================

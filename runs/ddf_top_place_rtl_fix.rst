@@ -34,3 +34,27 @@ spares                    2.74%           2.74%, 8.4 um reach
 The worst remaining paths run from the engine's stash read select to its candidate index (13 cells) and from the decision's window start to ``stash_seen`` (17 cells), each within 4 ps of zero. The goal at placement was a WNS no worse than -42 ps, so the top now meets it.
 
 Not checked: hold, congestion and routing, and timing with a built clock tree. The partitions' views are still those of their first placed state, and the SRAM views are typical only, so the figures are estimates.
+
+Hook buffers kept
+-----------------
+
+The revision B hook check (``make check-hooks`` on the placed netlist) then found that placement repair had removed two of the three kept buffers, ``u_stash.u_keep_full.u_keep`` and ``u_regs.u_keep_status_read.u_keep``, because nothing marked them. ``flow/place.tcl`` now sets dont_touch on the three buffers and their output nets before any repair, and stops if the top does not have all three. The top was synthesized and placed again, at 6 threads against the 8 of the run above, so the placement differs.
+
+.. code-block:: text
+
+   worst slack max -23.85
+   tns max -232.80
+   CHECK HOOKS PASS
+
+======================== =============== ===============
+ddf_top                   RTL fix         hooks kept
+======================== =============== ===============
+worst setup slack at SS   -0.05 ps        -23.8 ps
+total negative slack      -0.05 ps        -232.8 ps
+placed cells              23,518          23,496
+utilization of channels   50.1%           50.3%
+SLVT share                3.6%            3.5%
+hook buffers placed       1 of 3          3 of 3
+======================== =============== ===============
+
+The worst path now runs from the configuration access address to the ``age_limit`` register (9 cells), and the next from the packet queue's head to the verdict FIFO words (16 cells, -12.6 ps). Both are within the -42 ps goal at placement, and both are for the clock-tree stage's repair to take up. The difference between the two runs is the spread of placement itself, since the hook buffers sit on nets far from these paths.
