@@ -8,19 +8,19 @@ The picture is the placed top (signature partition on the west, the four banks r
 
 ## Targets and results
 
-Figures are from commit 304f2fc (RTL of af28dbc) unless a row says otherwise. Timing is setup slack at SS 0.63 V 100 C with 5% OCV and 25 ps uncertainty, after placement on ideal clocks. The SRAM views are typical only and the top reads its partitions from placed-state views, so every timing figure is an estimate.
+Figures are from commit 94170f9 (RTL of 9219183) unless a row says otherwise; the partitions' placements are those of commit 532f14e, whose partition RTL is unchanged since. Timing is setup slack at SS 0.63 V 100 C with 5% OCV and 25 ps uncertainty, after placement on ideal clocks. The SRAM views are typical only and the top reads its partitions from placed-state views, so every timing figure is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, `ddf_bank` | 840 ps, WNS at least -42 ps at placement | +65.3 ps | bank placement, `runs/README.rst` |
 | core clock at SS, `ddf_sig` | 840 ps, WNS at least -42 ps at placement | +17.2 ps | sig placement, `runs/ddf_sig_place_crash.rst` |
-| core clock at SS, `ddf_top` | 840 ps, WNS at least -42 ps at placement | -0.05 ps | `runs/ddf_top_place_rtl_fix.rst` |
+| core clock at SS, `ddf_top` | 840 ps, WNS at least -42 ps at placement | -23.8 ps | top placement with the hook buffers kept, `runs/ddf_top_place_rtl_fix.rst` |
 | throughput | at least 500 packets per 1,000 cycles | 500.1 | bench `+test=workload` at 89.5% occupancy |
 | lost inserts at 90% occupancy | none stated; the plan expected none | 300 per million in the bench (seed 1); 0 in the reference model at `SLOTS` = 4 | bench `+test=workload`; `doc/model.rst` |
 | utilization, `ddf_bank` / `ddf_sig` | 52% / 46% | 48.8% / 41.4% at placement, before the clock tree and hold buffers | placement runs |
 | top channels | at most 12 um | met | `scripts/check_floorplan.py` on the placed top |
-| SLVT share | at most 25% of cells | 3.4% bank, 2.3% sig, 3.6% top | placement runs |
-| spares | 2.5% of cell area, within 20 um of any site | 2.86%, 2.77%, 2.74%; farthest row 8.8 um | placement runs |
+| SLVT share | at most 25% of cells | 3.4% bank, 2.3% sig, 3.5% top | placement runs |
+| spares | 2.5% of cell area, within 20 um of any site | 2.86%, 2.77%, 2.76%; farthest row 8.8 um | placement runs |
 | static IR drop | 2.5% per rail (2.0% top, 0.5% per partition) | not run yet | |
 | hold at SS and FF, routing, DRC, LVS | clean | not run yet | |
 | cells (synthesized) | planned 116,000 in all | 44,666: `ddf_sig` 12,967, `ddf_bank` 2,464 each, top 21,843 | `runs/synthesis_first.rst` |
