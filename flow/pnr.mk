@@ -90,3 +90,4 @@ check-floorplan: $(foreach level,$(LEVELS),build/$(level)/4_place.json)
 # check fails on it.
 check-floorplan-case:
 	! $(PYTHON) scripts/check_floorplan.py tests/cases/check_floorplan_bad_bank.json
+-include flow/backend.mk

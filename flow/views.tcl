@@ -1,7 +1,18 @@
 read_db $::env(BUILD_DIR)/$::env(VIEW_SOURCE).odb
 source flow/common.tcl
+
+# A database past the clock tree is timed on its built tree, and a routed
+# one on extracted wires.
+set built [expr {$::env(VIEW_SOURCE) ni {3_global 4_place}}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_constraints $::env(SDC)
-estimate_parasitics -placement
+if {[string match "6_*" $::env(VIEW_SOURCE)]} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # TIMING VIEW
 # Each corner is written in a session of its own.

@@ -18,9 +18,10 @@ first synthesis              ddf_bank synthesis                                 
 first synthesis              ddf_sig  synthesis                                               2066.9        synthesis_first.rst
 second synthesis             ddf_top  synthesis                                               3554.4        synthesis_first.rst
 top placement, RTL fix       ddf_top  detailed placement -0.05   -0.05                        4369.8        ddf_top_place_rtl_fix.rst
-bank clock tree              ddf_bank clock tree         0.0     0          10.1               559.5         ddf_bank_route_congestion.rst
-bank global route            ddf_bank global route                               148          559.5         ddf_bank_route_congestion.rst
-sig clock tree               ddf_sig  clock tree         0.0     0          9.8                2363.7        ddf_sig_route.rst
-sig global route             ddf_sig  global route                               0            2363.7        ddf_sig_route.rst
+bank clock tree              ddf_bank clock tree         0.0     0          10.1               533.4         ddf_bank_route_congestion.rst
+bank global route, first     ddf_bank global route                               148          559.5         ddf_bank_route_congestion.rst
+bank global route            ddf_bank global route                               17           533.4         ddf_bank_route_congestion.rst
+sig clock tree               ddf_sig  clock tree         0.0     0          9.5                2366.2        ddf_sig_route.rst
+sig global route             ddf_sig  global route       -4.2    -7.1       -34  0            2366.2        ddf_sig_route.rst
 top placement, hooks kept    ddf_top  detailed placement -23.8   -232.8                       4386.8        ddf_top_place_rtl_fix.rst
 ============================ ======== ================== ======= ========== ==== ======== === ============= ===============================

@@ -1,0 +1,126 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# LIBERTY BY CORNER
+# Setup is repaired at SS and hold at FF in the same session. TT is loaded
+# only to read the clock-pin slew at the corner where it is limited.
+define_corners ss tt ff
+suppress_message STA 1212
+foreach corner {ss tt ff} {
+  foreach lib [concat $::env([string toupper $corner]_PLAIN_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# PARASITIC ESTIMATES
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# CONSTRAINTS
+# Any message that reading the SDC prints stops the stage.
+proc read_constraints {sdc} {
+  tee -variable sdc_log [list read_sdc $sdc]
+  set faults [regexp -all -inline -line {^\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $sdc_log]
+  if {[llength $faults] > 0} {
+    foreach line $faults {
+      puts "SDC FAULT: $line"
+    }
+    error "[llength $faults] messages while reading $sdc"
+  }
+}
+
+# CLOCK FIGURES
+# Insertion is the mean arrival at the flops. SS figures are late arrivals
+# and FF figures early ones, each with the SDC's derates.
+proc flop_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match "SDFH*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_insertion {} {
+  set total 0.0
+  set pins [flop_clock_pins]
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc spread {values} {
+  set sorted [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  return [list [lindex $sorted 0] [lindex $sorted end] $mean]
+}
+
+proc report_stage {stage} {
+  set block [ord::get_db_block]
+  set ss [sta::find_scene ss]
+  set ff [sta::find_scene ff]
+  puts "== $stage"
+  puts [format "setup at SS: WNS %.1f ps, TNS %.1f ps" \
+    [expr {min(0.0, [sta::worst_slack_scene $ss max]) * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}]]
+  puts [format "hold at FF: WNS %.1f ps, TNS %.1f ps" \
+    [expr {[sta::worst_slack_scene $ff min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $ff min] * 1e12}]]
+  puts [format "hold at SS: WNS %.1f ps" [expr {[sta::worst_slack_scene $ss min] * 1e12}]]
+
+  # latency and skew over every flop, then over the flops on port paths
+  set flops [flop_clock_pins]
+  set port_flops {}
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat] {
+    lappend port_flops [get_full_name $pin]
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
+    lappend port_flops [get_full_name $pin]
+  }
+  foreach {corner property} {SS arrival_max_rise FF arrival_min_rise} {
+    set all {}
+    set at_ports {}
+    foreach pin $flops {
+      set arrival [get_property $pin $property]
+      lappend all $arrival
+      if {[get_full_name [get_cells -of_objects $pin]] in $port_flops} {
+        lappend at_ports $arrival
+      }
+    }
+    lassign [spread $all] low high mean
+    puts [format "clock at %s: insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps over %d flops" \
+      $corner $low $high $mean [expr {$high - $low}] [llength $all]]
+    if {[llength $at_ports] > 0} {
+      lassign [spread $at_ports] port_low port_high
+      puts [format "port flops at %s: %d, from %.1f to %+.1f ps of the mean" \
+        $corner [llength $at_ports] [expr {$port_low - $mean}] [expr {$port_high - $mean}]]
+    }
+  }
+
+  # slew at every pin on a clock net, read at TT where it is limited
+  set worst 0.0
+  set worst_pin ""
+  set clock_pins 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] != "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set name [$iterm getName]
+      tee -quiet -variable slews [list report_slews -scenes tt $name]
+      foreach value [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $slews] "\n"] end]] {
+        if {$value > $worst} {
+          set worst $value
+          set worst_pin $name
+        }
+      }
+      incr clock_pins
+    }
+  }
+  puts [format "clock-pin slew at TT: worst %.1f ps at %s over %d pins" $worst $worst_pin $clock_pins]
+}

@@ -1,0 +1,223 @@
+read_db $::env(BUILD_DIR)/4_place.odb
+source flow/backend_setup.tcl
+read_constraints $::env(SDC)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um, close to M2. The tree's
+# trunks run on M5 at 19 ohm/um, so its estimate is taken from that layer.
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+
+# SRAM CLOCK PINS
+# The tree builder would put the macros on a tree of their own, clocked
+# well ahead of the flops, and every macro input would then need hold
+# buffers. Their clock pins are taken off here and hung on the register
+# tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_clock_pins $pin
+    $pin disconnect
+  }
+}
+
+# TREE
+# Leaf clusters of at most 12 flops within 20 um keep the clock-pin slew
+# well under its limit once the leaves are routed on M2 and M3. Dummy loads stop the builder with CTS-0118 while three corners are
+# loaded, so the tree is balanced with delay buffers alone.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 20 \
+  -balance_levels -repair_clock_nets -dont_use_dummy_load
+
+# BUFFERS BESIDE THEIR LOADS
+# The builder can leave a leaf buffer in one pin channel of the bank and
+# its flops in the other, and those clock pins then see over 60 ps of
+# slew. Every tree buffer driven by another buffer is moved to the centre
+# of the pins it drives, leaves first, so the long wire goes to the
+# trunk. Buffers after the port or a clock gate stay beside their weak
+# driver.
+set port_net [[$block findBTerm clk] getNet]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match "BUF*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output == "NULL" || [$output getSigType] != "CLOCK" || $input == $port_net} {
+      continue
+    }
+    set source [$input getFirstOutput]
+    if {$source == "NULL" || ![string match "BUF*" [[[$source getInst] getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) > 10 * $dbu} {
+      $inst setLocation $centre_x $centre_y
+      incr moved
+    }
+  }
+  puts "clock buffers moved beside their loads, pass $pass: $moved"
+}
+detailed_placement
+
+# MACROS ON THE REGISTER TREE
+# Each macro is hung on the branch of the ungated tree that feeds its
+# nearest clock gate, about 150 ps ahead of the flops at SS. Its inputs then meet
+# the macros' 50 ps hold without buffers, and the path from the request
+# register to the macro, which has most of a period to spare, gives up
+# that time. A buffer beside each clock pin keeps the long branch off the
+# pin's slew.
+proc ungated {net} {
+  while {1} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || [string match "ICG*" [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set gate_branches {}
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {![ungated $net]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
+      lappend gate_branches [list $net [[$iterm getInst] getLocation]]
+    }
+  }
+}
+if {[llength $gate_branches] == 0} {
+  error "no ungated branch that feeds a clock gate was found"
+}
+
+foreach pin $sram_clock_pins {
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set nearest_distance 1e18
+  foreach branch $gate_branches {
+    lassign $branch net location
+    lassign $location x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  $pin connect $nearest
+  set macro [[$pin getInst] getName]
+  insert_buffer -net [$nearest getName] -load_pins [get_pins $macro/clk] -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] -buffer_name ${macro}_clock
+  puts [format "macro clock: %s on %s, %.1f um from its clock gate" \
+    [[$pin getInst] getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+}
+estimate_parasitics -placement
+
+# INSERTION DELAY
+# Each partition's tree is built to a fixed insertion delay, which the top
+# allows for when it taps the partition's clock pin. The delay is the mean
+# late arrival at the flops at SS, and a tree that comes out short is
+# padded at its root.
+set_propagated_clock [all_clocks]
+
+# ROOT BUFFER
+# The port's driver is a BUFx2, too weak for the wire to the tree's root
+# in the middle of the partition, so a BUFx12 is placed at the pin first.
+set root_net [[$block findBTerm clk] getNet]
+set root_box [[$block findBTerm clk] getBBox]
+set root_location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
+insert_buffer -net [$root_net getName] -buffer_cell BUFx12_ASAP7_75t_L -location $root_location \
+  -buffer_name clock_root
+estimate_parasitics -placement
+
+set target_insertion [dict get {ddf_bank 250 ddf_sig 270} $level]
+set insertion_tolerance 10
+set padding 0
+while {[mean_insertion] < $target_insertion - $insertion_tolerance} {
+  insert_buffer -net [$root_net getName] -buffer_cell BUFx12_ASAP7_75t_L \
+    -location $root_location -buffer_name clock_padding_$padding
+  incr padding
+  estimate_parasitics -placement
+}
+set insertion [mean_insertion]
+puts [format "clock insertion at SS: %.1f ps against %d ps, %d padding buffers" $insertion $target_insertion $padding]
+if {$insertion > $target_insertion + $insertion_tolerance} {
+  error [format "the tree's insertion delay of %.1f ps exceeds the target of %d ps" $insertion $target_insertion]
+}
+
+# PORT BUDGETS ON THE BUILT TREE
+# Read again, so that every port delay counts from the register nearest
+# the mean arrival at each corner.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup at SS without SLVT first, as in placement. Hold is repaired at
+# every loaded corner with 10 ps kept in hand, because the flat run of the
+# whole design reads a partition's hold a few ps worse than its own run.
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+repair_timing -setup -repair_tns 100
+unset_dont_use $slvt_cells
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -repair_tns 100
+}
+# In the bank the kit's delay cells are freed for hold, because one of
+# them stands in for several BUFx2 in the crowded pin channels. The
+# signature partition keeps BUFx2, since delay cells there landed on long
+# header input nets, and their 700 ps edges cost 160 ps of setup once the
+# nets were routed.
+if {$level == "ddf_bank"} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+write_db $build_dir/5_cts.odb
+
+# REPORT
+report_stage "after clock tree synthesis"
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+  > $build_dir/logs/5_cts_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+  >> $build_dir/logs/5_cts_paths.rpt
