@@ -22,31 +22,34 @@ Figures are from commit 94170f9 (RTL of 9219183) unless a row says otherwise; th
 | SLVT share | at most 25% of cells | 3.4% bank, 2.3% sig, 3.5% top | placement runs |
 | spares | 2.5% of cell area, within 20 um of any site | 2.86%, 2.77%, 2.76%; farthest row 8.8 um | placement runs |
 | static IR drop | 2.5% per rail (2.0% top, 0.5% per partition) | not run yet | |
-| hold at SS and FF, routing, DRC, LVS | clean | not run yet | |
+| hold at FF | no violation | +10.1 ps bank, +9.5 ps signature after their clock trees; the top not reached | `runs/ddf_bank_route_congestion.rst`, `runs/ddf_sig_route.rst` |
+| clock-pin slew at TT | at most 60 ps | 73 ps bank, 42 ps signature after their clock trees | same runs |
+| routing, DRC, LVS | clean | not reached | |
 | cells (synthesized) | planned 116,000 in all | 44,666: `ddf_sig` 12,967, `ddf_bank` 2,464 each, top 21,843 | `runs/synthesis_first.rst` |
 | slots per bucket | 3 to 5 | 4 (18 SRAMs) | `runs/synthesis_first.rst` |
 
 ## Status
 
-The design is not signed off. Every level has been taken through placement. Clock trees, routing, GDS and a full `signoff` run are not reached yet.
+The design is not signed off. Every level has been taken through placement, and both partitions through clock tree synthesis and global routing. Detailed routing, GDS and a full `signoff` run are not reached yet.
 
 Closed:
 - RTL of every unit, at full size, lint clean.
 - Specification, interface note, design-review table, integration notes and the reference model with its occupancy figures.
-- Self-checking top-level testbench, twelve runs, all passing on the RTL; `signoff run --only lock,design,bench` passes at every level.
+- Self-checking top-level testbench, twelve runs (about 13 s together), all passing on the RTL; `signoff run --only lock,design,bench` passes at every level.
 - Constraints for both modes at every level; `signoff run --early` passes on every level.
 - Physical flow through placement at every level, with scan chains stitched by location, spares and the floorplan and scan target check.
 - Revision B's three kept nets (drop, status read strobe, chain limit) are checked with their function on the top's netlist by `make check-hooks`, in CI, which fails on a netlist synthesized without keep. Placement keeps them with dont_touch.
 - A four-state reset check (Icarus) on the synthesized netlists, in CI.
 
 Open (each with its figure in `signoff/pending` where `signoff` judges it):
-- Clock trees, routing, fill, GDS, hand-off views and a full `signoff` run at every level; hold at SS and FF, IR drop, DRC and LVS are therefore not measured.
-- Mutation check: the top catches 25 of 30 (26 needed) and the bank 21 of 30 and 10 of 20 in control logic (26 and 14 needed). The signature partition passes. Both misses are in `signoff/pending`.
+- Detailed routing, fill, GDS, hand-off views and a full `signoff` run at every level; IR drop, DRC and LVS are therefore not measured. The bank's global route overflows by 17 in the band where its signal pins enter, which needs a floorplan change (`runs/ddf_bank_route_congestion.rst`); the signature partition routes globally with no overflow but its incremental route after repair did not finish (`runs/ddf_sig_route.rst`). The bank's clock tree reads 73 ps of clock-pin slew at TT against the limit of 60 ps. The top has no clock tree yet.
+- Revision B is not started.
+- Mutation check: the top catches 25 of 30 (26 needed) and the bank 22 of 30 and 10 of 20 in control logic (26 and 14 needed); the remaining survivors change nothing at the top's ports, and a bench at the bank's own ports is the next step. The signature partition passes. Both misses are in `signoff/pending`.
 - Coverage is measured (it passes at the top) but is not yet in CI, which takes it from RTL freeze on.
 - The RTL loses 300 inserts per million at 89.5% occupancy in the bench's workload, where the reference model at the same `SLOTS` loses none. Drops are legal only when the stash holds 16 entries, so the bench accepts them; the difference between the engine and the model is not yet explained.
 - Flat timing of the whole hierarchy is not written yet. The scan shift simulation (`make scan-shift`) passes on the placed netlists of the earlier top placement but is not in CI, because it needs every level placed and takes about 11 minutes.
+- Weaknesses found by reasoning and by the bench authors: the scrubber's 2^13-tick deadline rests on chain 0's write slot and is not proved against every traffic sequence; RTL assertions can fire from a random start before a reset in RTL-level mutant runs; no directed case places a scrub or kick read exactly two cycles before a probe's write (finding R5 is covered by the RTL's structure and statistically); the bench reads the drop level only as a bound, since the stash level is not visible at the ports.
 - The locked `cells` figures are twice the requirements' estimates, which loosens the size check (`signoff/pending`, `size_limits`).
-- Revision B is not started.
 
 ## Building and testing
 
@@ -56,7 +59,7 @@ The test command is
 
     bash .ci/run
 
-which runs `make ci`: RTL lint, the testbench and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and its failing case, the floorplan check's failing case, and the early constraint checks at every level. It prints `N passed, M failed` over its steps.
+which runs `make ci`: RTL lint, the testbench and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and its failing case, the floorplan check's failing case, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME took about 21 minutes and ended `14 passed, 0 failed` (commit 94170f9).
 
 Other targets:
 
@@ -65,6 +68,8 @@ Other targets:
 | `make synth` | synthesizes every level into `build/<level>/1_synth.v` |
 | `make place` | floorplan, power grid, scan and placement at every level |
 | `make views` | the partitions' abstracts and timing views, one corner a session |
+| `make cts`, `make route` | clock trees and routing of the partitions (routing stops on overflow or missed timing) |
+| `make scan-shift`, `make check-hooks` | the scan shift simulation and the revision B kept-net check |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make bench` | the testbench under `signoff` |
 | `make model` | the reference model's occupancy measurement |
