@@ -59,7 +59,7 @@ The test command is
 
     bash .ci/run
 
-which runs `make ci`: RTL lint, the testbench and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and its failing case, the floorplan check's failing case, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `14 passed, 0 failed` (commit 6601420, about 20 minutes).
+which runs `make ci`: RTL lint, the testbench and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the floorplan check's failing case, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `14 passed, 0 failed` (commit 6601420, about 20 minutes).
 
 Other targets:
 
