@@ -31,6 +31,71 @@ proc read_constraints {sdc} {
   }
 }
 
+# CLOCK SLEW
+# The builder can hang leaf buffers 50 to 80 um apart on one BUFx12 (the
+# bank's t3 gate, the signature partition's register tree), and their
+# inputs then read 70 to 110 ps at TT against the limit of 60. A tree
+# buffer whose loads see more than the limit is upsized, and one already
+# at the largest size hands its slow loads to a new buffer at their centre.
+proc pin_slew {name} {
+  tee -quiet -variable slews [list report_slews -scenes tt $name]
+  set worst 0.0
+  foreach value [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $slews] "\n"] end]] {
+    set worst [expr {max($worst, $value)}]
+  }
+  return $worst
+}
+
+proc repair_clock_slew {limit estimate} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  set split [llength [get_cells -quiet clock_split_*]]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set size [lsearch $clock_sizes [[$inst getMaster] getName]]
+      if {$size < 0} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output == "NULL" || [$output getSigType] != "CLOCK"} {
+        continue
+      }
+      set slow_pins {}
+      set xs {}
+      set ys {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [pin_slew [$iterm getName]] > $limit} {
+          lappend slow_pins [$iterm getName]
+          lassign [[$iterm getInst] getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[llength $slow_pins] == 0} {
+        continue
+      }
+      if {$size < [llength $clock_sizes] - 1} {
+        replace_cell [$inst getName] [lindex $clock_sizes [expr {$size + 1}]]
+      } else {
+        set centre [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+          [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
+        insert_buffer -net [$output getName] -load_pins [get_pins $slow_pins] -buffer_cell BUFx12_ASAP7_75t_L \
+          -location $centre -buffer_name clock_split_$split
+        incr split
+      }
+      incr changed
+    }
+    detailed_placement
+    estimate_parasitics $estimate
+    puts "clock buffers upsized or split for slew, pass $pass: $changed"
+    if {$changed == 0} {
+      return
+    }
+  }
+}
+
 # CLOCK FIGURES
 # Insertion is the mean arrival at the flops. SS figures are late arrivals
 # and FF figures early ones, each with the SDC's derates.

@@ -147,12 +147,18 @@ foreach pin $sram_clock_pins {
 }
 estimate_parasitics -placement
 
+set_propagated_clock [all_clocks]
+
+# DRIVERS OF SLOW CLOCK NETS
+# Routed clock wires came out slower than their placement estimates, so
+# the tree is held to 45 ps here against the limit of 60.
+repair_clock_slew 45.0 -placement
+
 # INSERTION DELAY
 # Each partition's tree is built to a fixed insertion delay, which the top
 # allows for when it taps the partition's clock pin. The delay is the mean
 # late arrival at the flops at SS, and a tree that comes out short is
 # padded at its root.
-set_propagated_clock [all_clocks]
 
 # ROOT BUFFER
 # The port's driver is a BUFx2, too weak for the wire to the tree's root
@@ -166,12 +172,28 @@ estimate_parasitics -placement
 
 set target_insertion [dict get {ddf_bank 250 ddf_sig 270} $level]
 set insertion_tolerance 10
+# Each padding buffer takes the size that brings the mean nearest the
+# target, since one BUFx12 alone overshot the bank's window by 3 ps.
+set padding_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set padding 0
 while {[mean_insertion] < $target_insertion - $insertion_tolerance} {
   insert_buffer -net [$root_net getName] -buffer_cell BUFx12_ASAP7_75t_L \
     -location $root_location -buffer_name clock_padding_$padding
-  incr padding
+  set name [get_full_name [get_cells clock_padding_${padding}*]]
+  set best_size ""
+  set best_error 1e9
+  foreach size $padding_sizes {
+    replace_cell $name $size
+    estimate_parasitics -placement
+    set error [expr {abs([mean_insertion] - $target_insertion)}]
+    if {$error < $best_error} {
+      set best_size $size
+      set best_error $error
+    }
+  }
+  replace_cell $name $best_size
   estimate_parasitics -placement
+  incr padding
 }
 set insertion [mean_insertion]
 puts [format "clock insertion at SS: %.1f ps against %d ps, %d padding buffers" $insertion $target_insertion $padding]

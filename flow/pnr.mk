@@ -24,21 +24,41 @@ pnr_env = LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(PNR_THREADS) \
 	$(if $(filter ddf_top,$(1)),PARTITION_LEFS='$(PARTITION_LEFS)' PARTITION_LIBS='$(PARTITION_SS_LIBS)')
 openroad_run = $(OPENROAD) -no_init -exit -threads $(PNR_THREADS) -log build/$(1)/logs/$(2).log
 
-PNR_COMMON := flow/common.tcl flow/pnr.mk flow/platform.mk
+PNR_COMMON := flow/common.tcl flow/platform.mk
 pdn_script = $(if $(filter ddf_top,$(1)),flow/pdn_ddf_top.tcl,flow/pdn_partition.tcl)
+
+# CONTENT STAMPS
+# Each stage's database depends on a stamp that holds the hash of its
+# scripts, its constraints and the stamp of the stage before it. A stamp is
+# rewritten only when that hash changes, so new dates alone rerun nothing.
+# The stamp lines run under make -n too, so a dry run names the stages
+# whose inputs changed. The make files themselves are left out, so that a
+# comment there reruns nothing: after a change to a recipe, remove the
+# stamps of the stages it runs.
+write_stamp = +@mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.hash=) changed"; fi
 
 # STAGES
 define pnr_level
-build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v flow/floorplan_$(1).tcl flow/scan_swap.tcl $(PNR_COMMON) \
-		$(if $(filter ddf_top,$(1)),$(PARTITION_LEFS)) | $(SS_PLAIN_LIBS)
+build/$(1)/2_floorplan.hash: FORCE build/$(1)/1_synth.hash flow/floorplan_$(1).tcl flow/scan_swap.tcl $(PNR_COMMON) \
+		$(if $(filter ddf_top,$(1)),$(PARTITION_LEFS))
+	$$(write_stamp)
+
+build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.hash build/$(1)/1_synth.v | $(SS_PLAIN_LIBS)
 	@mkdir -p build/$(1)/logs
 	$(call pnr_env,$(1)) $(call openroad_run,$(1),2_floorplan) flow/floorplan_$(1).tcl
 
-build/$(1)/3_pdn.odb: build/$(1)/2_floorplan.odb $(call pdn_script,$(1))
+build/$(1)/3_pdn.hash: FORCE build/$(1)/2_floorplan.hash $(call pdn_script,$(1))
+	$$(write_stamp)
+
+build/$(1)/3_pdn.odb: build/$(1)/3_pdn.hash build/$(1)/2_floorplan.odb
 	$(call pnr_env,$(1)) $(call openroad_run,$(1),3_pdn) $(call pdn_script,$(1))
 
-build/$(1)/4_place.odb: build/$(1)/3_pdn.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
+build/$(1)/4_place.hash: FORCE build/$(1)/3_pdn.hash flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
 		constraints/$(1).func.sdc $(if $(filter ddf_top,$(1)),$(PARTITION_SS_LIBS))
+	$$(write_stamp)
+
+build/$(1)/4_place.odb: build/$(1)/4_place.hash build/$(1)/3_pdn.odb
 	$(call pnr_env,$(1)) $(call openroad_run,$(1),4_place) flow/place.tcl
 
 build/$(1)/4_place.json: build/$(1)/4_place.odb
@@ -53,8 +73,10 @@ $(foreach level,$(LEVELS),$(eval $(call pnr_level,$(level))))
 # gets the slow clock-to-output. The SDC leaves out the driving cell, whose
 # delay write_timing_model would add to every arc.
 define partition_views
-build/$(1)/views/$(1).lef: build/$(1)/$(VIEW_SOURCE).odb flow/views.tcl constraints/$(1).views.sdc \
-		| $(TT_PLAIN_LIBS) $(FF_PLAIN_LIBS)
+build/$(1)/views/$(1).hash: FORCE build/$(1)/$(VIEW_SOURCE).hash flow/views.tcl constraints/$(1).views.sdc $(PNR_COMMON)
+	$$(write_stamp)
+
+build/$(1)/views/$(1).lef: build/$(1)/views/$(1).hash build/$(1)/$(VIEW_SOURCE).odb | $(TT_PLAIN_LIBS) $(FF_PLAIN_LIBS)
 	@mkdir -p $$(@D)
 	for corner in $(VIEW_CORNERS); do \
 		$(call pnr_env,$(1)) SDC=constraints/$(1).views.sdc CORNER=$$$$corner VIEW_SOURCE=$(VIEW_SOURCE) \

@@ -1,61 +1,20 @@
-read_db $::env(BUILD_DIR)/5_cts.odb
+read_db $::env(BUILD_DIR)/6_global.odb
 source flow/backend_setup.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# ROUTING LAYERS
-# Partitions route on M2 to M6 and leave M7 to the top. The tree was
-# built on M5 estimates, and on M2 and M3 the signature partition's tree
-# came out 30 ps later with 75 ps of skew, so clock nets are held to M4
-# and above. With 0.35 on M2 and 0.30 on M3 the bank's pin corner kept its
-# overflow through 60 rounds of rip-up, so less is held back.
-set max_routing_layer [dict get {ddf_bank M6 ddf_sig M6 ddf_top M7} $level]
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment M2-M3 0.15
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.10
+source flow/routing_layers.tcl
 
-# CLOCK SPACING RULE
-# The tree's double-spacing rule overflowed the bank's pin channels, and
-# the router then dropped it one net per round of 30 iterations. It is
-# taken off every net before routing.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] != "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-
-# GLOBAL ROUTE
-# A congested result is kept for inspection and then stops the stage.
+# GLOBAL ROUTE AGAIN
+# Every net is routed afresh over the repaired netlist, and the stage stops
+# on any overflow.
 pin_access
-tee -variable global_log [list global_route -congestion_iterations 30 -allow_congestion \
-  -congestion_report_file $build_dir/logs/6_congestion.rpt -verbose]
-set overflow [lindex [regexp -all -inline -line {^Total\s.*\s([0-9]+)\s*$} $global_log] end]
-if {$overflow == ""} {
-  error "no overflow figure found in the global router's report"
-}
-puts "global route overflow: $overflow"
-if {$overflow > 0} {
-  write_db $build_dir/6_global.odb
-  error "global routing left $overflow overflow, see $build_dir/logs/6_congestion.rpt"
-}
+tee -variable global_log [list global_route -congestion_iterations 30 \
+  -congestion_report_file $build_dir/logs/6_congestion_final.rpt -verbose]
 estimate_parasitics -global_routing
-report_stage "after global routing"
-
-# REPAIR ON ROUTED WIRES
-# Setup and hold again on the global routes, with the changed nets
-# rerouted incrementally.
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 60
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/logs/6_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_stage "after repair on global routes"
-write_db $build_dir/6_global.odb
+report_stage "global routes over the repaired netlist"
 
 # GATE TO DETAILED ROUTING
 # Detailed routing takes most of the stage, so it starts only when the

@@ -1,0 +1,54 @@
+read_db $::env(BUILD_DIR)/5_cts.odb
+source flow/backend_setup.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+source flow/routing_layers.tcl
+
+# CLOCK SPACING RULE
+# The tree's double-spacing rule overflowed the bank's pin channels, and
+# the router then dropped it one net per round of 30 iterations. It is
+# taken off every net before routing.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] != "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# GLOBAL ROUTE
+# A congested result is kept for inspection and then stops the stage.
+pin_access
+tee -variable global_log [list global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $build_dir/logs/6_congestion.rpt -verbose]
+set overflow [lindex [regexp -all -inline -line {^Total\s.*\s([0-9]+)\s*$} $global_log] end]
+if {$overflow == ""} {
+  error "no overflow figure found in the global router's report"
+}
+puts "global route overflow: $overflow"
+if {$overflow > 0} {
+  write_db $build_dir/6_global.odb
+  error "global routing left $overflow overflow, see $build_dir/logs/6_congestion.rpt"
+}
+estimate_parasitics -global_routing
+report_stage "after global routing"
+
+# CLOCK SLEW ON ROUTED WIRES
+# The new buffers' nets are estimated from placement until the next stage
+# routes them.
+repair_clock_slew 55.0 -global_routing
+
+# REPAIR ON ROUTED WIRES
+# Setup and hold again on the global routes. The incremental router did
+# not finish in 20 minutes after the signature partition's repair, so the
+# changed nets are left for the next stage, which routes every net afresh.
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+detailed_placement
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage "after repair on global routes, changed nets estimated from their old routes"
+write_db $build_dir/6_global.odb
+
