@@ -32,25 +32,27 @@ Cycle-level table model
 The table model has 4 banks of 256 buckets of ``SLOTS`` slots and a stash of 16 entries. It follows Specification (sections Probe loop, Hazards, and Insert engine and stash) and Design review (R5 and R12):
 
 - A probe with a random 48-bit signature is issued on every even cycle and reads all four banks. It is decided 6 cycles later and its write is issued in the next cycle. Every probe misses.
-- The new entry goes to the candidate bucket with the most free slots, ties to the lowest bank and then the lowest slot. A slot is free when it is empty or expired at the probe's snapshot. If no candidate slot is free the entry goes into the stash, and if the stash holds 16 entries (A) or 12 or more (B) the insert is dropped.
+- The new entry goes to the candidate bucket with the most free slots, ties to the lowest bank and then the lowest slot. A slot is free when it is empty or expired at the probe's snapshot. The bank of the engine's write in the same slot is passed over while another bank has a free slot. If no candidate slot is free the entry goes into the stash, and if the stash holds 16 entries (A) or 12 or more (B) the insert is dropped.
 - Odd cycles are write slots. Each bank takes one request per cycle, in the order new-insert write, kick writes, kick reads.
 - Up to four chains run at once, and at most one kick step starts in a write slot. A step reads the entry's buckets in the banks it did not come from that are still free in that slot, and needs at least one. It is decided 6 cycles later.
-- A step places the entry in a free slot if one is seen. Otherwise each read bank offers one randomly picked slot, and a random one of those picks that has not been written in the last 6 cycles becomes the victim. If every pick was written that recently, the step ends without a kick.
-- A kick write goes in the first write slot after its decision in which its bank is free. The entry and the victim swap places in the cycle the write is issued, and the chain's next step can start in that same slot, so a step takes 8 cycles.
-- A kick write whose slot is taken by a newer write while it waits is not issued, and the step is repeated.
+- A step places the entry in the lowest free slot of the lowest read bank that has one. Otherwise the victim is a random slot of a random read bank. If that slot was written in the last 6 cycles, the step ends without a kick and the entry rejoins the queue.
+- The placement or kick write goes in the write slot two cycles after the decision. The entry and the victim swap places in the cycle the write is issued, and the chain's next step starts in that same slot, so a step takes 8 cycles.
+- A write whose bank is taken by the slot's new-insert write is lost. The chain then reads the same buckets again, in those of its banks that the slot leaves free, and decides afresh.
 - After the eighth kick the entry stays in the stash and rejoins the queue of waiting entries. New chains take waiting entries in order, and ready chains are served oldest first.
-- Entries in the table and the stash expire by age. An expired stash entry frees its place at once, unless a step for it is in flight.
+- Stamps are coarse-time units. An expired stash entry matches nothing and stays held until its next step frees it.
+- The scrubber owes one step for every advance of the coarse time. It takes a write slot in which no chain is ready, or any slot once it owes two.
 
 Every write changes the model's table in the cycle it is issued, and every decision reads the table as it stands. This stands in for the bank forwarding and the recent-write table, which make every decision see every write issued before it. The random choices use Python's ``random`` with the run's seed in place of the hardware LFSR.
 
-Occupancy is held by expiry. Stamps are counted in cycles and the age limit is set to 2 x (N - 1) cycles, where N is the target fraction of ``4 x 256 x SLOTS``. Since one entry is inserted every two cycles, entries then expire at the insert rate and N are live once the table is warm. The first 3 x N probes warm the table up and are not counted.
+Occupancy is held by expiry. The coarse time advances every 102.4 ns (``PRESCALE`` 0), which is 121.9 cycles. An entry stamped in one unit stays fresh for the age limit plus half a unit on average, and one entry is inserted every two cycles, so the age limit is set to 2N / 121.9 - 0.5 units, rounded, where N is the target fraction of ``4 x 256 x SLOTS``. At 90% and ``SLOTS`` = 4 this gives 60 units, the limit that the testbench's workload run writes. The live count then rises by about 61 entries (1.5% of the table) during each unit and falls back at each advance. The first 3 x N probes warm the table up and are not counted.
 
 The model leaves out:
 
-- the scrubber, because its clears only remove entries that an insert may already take, and its few bank slots are not modelled
+- the scrubber's reads and clears, because its clears only remove entries that an insert may already take
 - flush, configuration accesses and verdict back-pressure
 - duplicates, which write nothing
-- the coarse tick, which at ``PRESCALE`` 0 would expire about 61 entries at once every 102.4 ns instead of one every two cycles
+
+``Settings.rtl`` switches on engine behaviours of the RTL that the specification does not require. They are off in the runs below and are described in Lost inserts in the RTL against the model.
 
 Run
 ---
@@ -59,60 +61,137 @@ All figures below come from one command, run from the repository root:
 
 .. code-block:: sh
 
-   python3 model/run_occupancy.py
+   make model THREADS=2
 
-It runs eight cases of 200,000 measured packets each on four worker processes, with seeds 1 to 8 in the order of the table below. ``--seed`` sets the first seed, and ``--packets`` and ``--workers`` are the other options. The run took 30 s of wall time, and the slowest case took 16 s. The figures come from this model and not from the RTL. The testbench's workload run reports the RTL's own lost-insert figure.
+It runs ``python3 model/run_occupancy.py --workers 2``, which measures eight cases of 200,000 packets each on two worker processes, with seeds 1 to 8 in the order of the table below. ``--seed`` sets the first seed, and ``--packets`` and ``--workers`` are the other options. ``--rtl-study`` runs the study in Lost inserts in the RTL against the model instead. The run took 45 s of wall time, and the slowest case took 13 s. The figures come from this model and not from the RTL.
 
 Lost inserts are counted per million probes. The stash share is the fraction of probes whose new entry went into the stash. The stash level is sampled every cycle of the measured part.
 
 =============================================== ===== ======== ======
 figure                                          SLOTS revision value
 =============================================== ===== ======== ======
-lost inserts per million, 90%                   3     A        2780
-lost inserts per million, 90%                   3     B        5400
+lost inserts per million, 90%                   3     A        7540
+lost inserts per million, 90%                   3     B        9890
 lost inserts per million, 90%                   4     A        0
-lost inserts per million, 90%                   4     B        0
+lost inserts per million, 90%                   4     B        10
 lost inserts per million, 90%                   5     A        0
 lost inserts per million, 90%                   5     B        0
-inserts through the stash, 90% (%)              3     A        27.0
-inserts through the stash, 90% (%)              3     B        26.2
-inserts through the stash, 90% (%)              4     A        18.7
-inserts through the stash, 90% (%)              4     B        18.8
-inserts through the stash, 90% (%)              5     A        11.7
-inserts through the stash, 90% (%)              5     B        12.0
+inserts through the stash, 90% (%)              3     A        26.8
+inserts through the stash, 90% (%)              3     B        26.0
+inserts through the stash, 90% (%)              4     A        19.9
+inserts through the stash, 90% (%)              4     B        20.0
+inserts through the stash, 90% (%)              5     A        12.3
+inserts through the stash, 90% (%)              5     B        12.1
 peak stash level, 90%                           3     A        16
 peak stash level, 90%                           3     B        12
-peak stash level, 90%                           4     A        12
+peak stash level, 90%                           4     A        14
 peak stash level, 90%                           4     B        12
 peak stash level, 90%                           5     A        8
 peak stash level, 90%                           5     B        8
-mean stash level, 90%                           3     A        7.59
-mean stash level, 90%                           3     B        6.13
-mean stash level, 90%                           4     A        2.59
-mean stash level, 90%                           4     B        2.62
-mean stash level, 90%                           5     A        1.39
-mean stash level, 90%                           5     B        1.42
-lost inserts per million, 95%                   4     A        22175
-inserts through the stash, 95% (%)              4     A        28.3
+mean stash level, 90%                           3     A        9.05
+mean stash level, 90%                           3     B        6.80
+mean stash level, 90%                           4     A        3.00
+mean stash level, 90%                           4     B        3.03
+mean stash level, 90%                           5     A        1.52
+mean stash level, 90%                           5     B        1.49
+lost inserts per million, 95%                   4     A        21100
+inserts through the stash, 95% (%)              4     A        27.5
 peak stash level, 95%                           4     A        16
-mean stash level, 95%                           4     A        11.60
-lost inserts per million, 90%, one chain        4     A        19000
-inserts through the stash, 90%, one chain (%)   4     A        10.6
+mean stash level, 95%                           4     A        11.29
+lost inserts per million, 90%, one chain        4     A        23100
+inserts through the stash, 90%, one chain (%)   4     A        10.0
 peak stash level, 90%, one chain                4     A        16
-mean stash level, 90%, one chain                4     A        13.18
+mean stash level, 90%, one chain                4     A        13.62
 =============================================== ===== ======== ======
 
-The command also prints figures that help to read these. At 90% with four chains the live count stays at 89.5% to 90.0% of the table. At ``SLOTS`` = 4 about 66.0% of buckets are full, and the engine makes 0.34 kicks per insert, with 124 chains in A and 126 in B reaching the kick limit.
+The command also prints figures that help to read these. At 90% with four chains the live count averages 89.4% to 90.0% of the table. At ``SLOTS`` = 4 about 66.4% of buckets are full. The engine makes 0.39 kicks and starts 0.64 steps per insert, 0.063 writes per insert are lost to a new-insert write, and 217 chains in A and 204 in B reach the kick limit.
 
-The zero for ``SLOTS`` = 4 in revision B rests on one seed, and its peak stash level equals B's drop level. We ran that case with seeds 10 to 17 as well, which are the seeds it gets from ``--seed 7`` to ``--seed 14``. Two of those runs lost inserts (4 and 3 of 200,000), and seven reached a peak of 12. Revision B at ``SLOTS`` = 4 therefore loses a few inserts per million at 90%, about 4 per million over the nine seeds.
+Revision B at ``SLOTS`` = 4 lost 2 of 200,000 inserts with seed 4, and its peak stash level equals B's drop level. We ran that case with seeds 10 to 17 as well, which are the seeds it gets from ``--seed 7`` to ``--seed 14``. Every run reached 12 and lost 1 to 6 inserts, 28 in all over the nine seeds, so revision B at ``SLOTS`` = 4 loses about 16 per million at 90%.
 
 Comparison with the slot-level estimate
 ---------------------------------------
 
 Specification (section Insert engine and stash) quotes a slot-level estimate that lost no insert with four chains for ``SLOTS`` 3 to 5 in A or B, and about 800 per million with one chain at ``SLOTS`` = 4. The same estimate gave 13% of inserts through the stash at ``SLOTS`` = 4 and about 2% lost at 95%.
 
-- Four chains at ``SLOTS`` 4 and 5 lose nothing in revision A, as in the estimate. Revision B at ``SLOTS`` = 4 loses a few per million, as above.
-- At 95% the model loses 2.2%, close to the estimate of 2%. The live count then settles at 92.9% rather than 95%, because the lost entries are never held.
-- The stash share at ``SLOTS`` = 4 is 18.7% against 13%. A table in which every bucket holds 3 or 4 entries has 60% of its buckets full, and 0.6^4 gives 13%. In the model, entries expire in insert order from random buckets, so some buckets hold two free slots while 66% are full, and 0.66^4 gives 19%, close to what is measured.
-- At ``SLOTS`` = 3 the model loses 2780 per million in A and 5400 in B, where the estimate lost none. Each insert in A brings the engine about 0.27 stash entries and 0.58 kicks, which at one insert every two cycles is about 0.43 step starts per cycle against a ceiling of 0.5. A step also reads only those of its banks that its write slot leaves free, so it sees fewer buckets, and 758 chains run to the kick limit. The stash then stays high and new entries are dropped. ``SLOTS`` = 3 does not meet the no-loss target at 90% under these rules.
-- With one chain the model loses 19,000 per million against about 800. One chain starts a step every 8 cycles, or 0.125 steps per cycle, while the four-chain run at ``SLOTS`` = 4 needs about 0.26 (0.19 stash entries and 0.34 kicks per insert). The chain cannot keep up, the stash sits near full (mean 13.2) and drops follow. The estimate does not say how fast its single chain stepped. One that started a step in every write slot would have the step rate of the four chains here.
+- Four chains at ``SLOTS`` 4 and 5 lose nothing in revision A, as in the estimate. Revision B at ``SLOTS`` = 4 loses about 16 per million, as above.
+- At 95% the model loses 2.1%, close to the estimate of 2%. The live count then settles at 92.5% rather than 95%, because the lost entries are never held.
+- The stash share at ``SLOTS`` = 4 is 19.9% against 13%. A table in which every bucket holds 3 or 4 entries has 60% of its buckets full, and 0.6^4 gives 13%. In the model, entries expire in insert order from random buckets, so some buckets hold two free slots while 66% are full, and 0.66^4 gives 19%, close to what is measured.
+- At ``SLOTS`` = 3 the model loses 7540 per million in A and 9890 in B, where the estimate lost none. Each insert in A brings the engine about 0.27 stash entries and 0.59 kicks, and with the lost writes it starts 0.94 steps per insert. At one insert every two cycles that is 0.47 step starts per cycle against a ceiling of 0.5. A step also reads only those of its banks that its write slot leaves free, so it sees fewer buckets, and 824 chains run to the kick limit. The stash then stays high and new entries are dropped. ``SLOTS`` = 3 does not meet the no-loss target at 90% under these rules.
+- With one chain the model loses 23,100 per million against about 800. One chain starts a step every 8 cycles, or 0.125 steps per cycle, while the four-chain run at ``SLOTS`` = 4 starts 0.64 per insert, or 0.32 per cycle. The chain cannot keep up, the stash sits near full (mean 13.6) and drops follow. The estimate does not say how fast its single chain stepped. One that started a step in every write slot would have the step rate of the four chains here.
+
+Lost inserts in the RTL against the model
+-----------------------------------------
+
+The testbench's workload run (``+test=workload``, seed 1) reports 500.1 packets per 1,000 cycles, 89.5% occupancy and 300 lost inserts per million at ``SLOTS`` = 4 in revision A, where this model loses none. Every drop came with 16 stash entries held, so each was legal and the run passes. The figure covers 10,000 probes from an empty table, and about 3,700 of them fill the table without reaching the stash, so it rests on 3 drops.
+
+To get a rate, we ran the RTL in Verilator 5.046 with a copy of the testbench whose workload loop takes its probe count from a plusarg, set to 200,000, and a monitor that prints the engine's and the stash's events. Nothing else in the testbench was changed, and every run ended with BENCH PASS. Counts start at cycle 20,000, after the table has filled and settled, and cover 190,168 probes a seed. The model side comes from:
+
+.. code-block:: sh
+
+   python3 model/run_occupancy.py --rtl-study --workers 2
+
+which runs ``SLOTS`` = 4, revision A, 90% over seeds 1 to 4 for each case and took 174 s.
+
+============================== ================= ==================== ==================
+figure                         RTL, seeds 1 to 4 model, specification model, RTL engine
+============================== ================= ==================== ==================
+lost inserts per million       686               0                    666
+lost inserts per seed          142, 133, 94, 153 0, 0, 0, 0           122, 102, 153, 156
+mean stash level               5.67              2.99                 5.66
+step starts per insert         0.73              0.64                 0.73
+writes lost per insert         0.174             0.063                0.174
+============================== ================= ==================== ==================
+
+Cause
+~~~~~
+
+The RTL loses almost three times as many engine writes as the model does under the specification's rules, and it starts waiting entries later. Three behaviours of ``ddf_engine`` account for it, and ``Settings.rtl`` reproduces each of them in the model:
+
+============ ===================================================================================
+behaviour    what the RTL does
+============ ===================================================================================
+stash_port   A kick is given up when a new entry takes the stash in the same write slot, because
+             the stash has one write port (``kick_blocked``). The chain reads its buckets again.
+fixed_slots  Chain p starts steps only in its own write slot of every four. A free chain takes the
+             one candidate that the engine reads out of the stash ahead of time, which is ready
+             6 cycles after its entry was written and again 4 cycles after the last take.
+retry_once   A chain whose write is lost twice in a row ends, and its entry rejoins the queue.
+============ ===================================================================================
+
+About one probe in five goes to the stash, so about one kick decision in five is given up to the stash port. In the RTL runs that is 0.101 lost writes per insert, on top of the 0.073 lost to new-insert writes. Each lost write costs a full 8-cycle step. Separately, 18,900 chain slots (10% of all) went unused in the seed-1 run while an entry waited for the candidate register. Both lengthen the time an entry spends in the stash (57.6 cycles on average in the seed-1 run), and the mean level nearly doubles.
+
+The first drop of the testbench's own seed-1 run shows the pattern. In the 160 cycles before it, 17 kicks were given up to the stash port and 6 lost their bank to a new-insert write, and the stash rose from 8 to 16 entries. The last three were chains 0, 3 and 1 at cycles 16,744, 16,750 and 16,754, counted from the start of the simulation. In each, the probe in its second decision cycle found no free slot, so the kick was held back, the new entry took the stash, and the chain read its buckets again. At cycle 16,760 the next such probe found 16 entries held, 5 of them on chains or in the candidate register and 11 waiting, and its insert was dropped.
+
+The study gives each behaviour's share:
+
+============================== ======================== ================ ======================
+case                           lost inserts per million mean stash level writes lost per insert
+============================== ======================== ================ ======================
+specification                  0                        2.99             0.063
+stash_port only                305                      4.64             0.186
+fixed_slots only               4                        3.83             0.063
+retry_once only                0                        2.99             0.064
+RTL engine (all three)         666                      5.66             0.174
+RTL engine without stash_port  4                        3.83             0.063
+RTL engine without fixed_slots 178                      4.39             0.183
+RTL engine without retry_once  635                      5.65             0.179
+============================== ======================== ================ ======================
+
+The stash port is the main cause, and the slow start of waiting entries multiplies its effect by almost four. The single retry makes no difference.
+
+Verdict
+~~~~~~~
+
+The difference is in the RTL. Specification (section Hazards, Delayed writes) names a new-insert write on the same bank as the only way that a kick write loses its slot, and the RTL also gives the slot up to a new stash entry on any bank. The fixed chain slots and the candidate register are allowed by the specification but cost time. The interface contract still holds, because an insert is dropped only with 16 entries held.
+
+The traffic and the bench's occupancy are not the cause. The model now uses the same coarse time and age limit as the workload run and the same uniform random signatures, and under the specification's rules it still loses nothing. The model's earlier rules were slightly optimistic, since a write waited for its bank instead of being lost, time advanced every cycle, expired stash entries were freed without a step and a repeated step read every bank. Correcting them raised the mean stash level at ``SLOTS`` = 4 from 2.60 to 2.99 (seeds 1 to 4) without a lost insert.
+
+Revision B drops at 12 entries and is hit harder. With the RTL engine the model loses about 2,060 per million in revision B at ``SLOTS`` = 4 and 90% (404, 456, 394 and 391 over seeds 1 to 4), against about 16 per million under the specification's rules (section Run).
+
+Not checked
+~~~~~~~~~~~
+
+- The RTL was run in revision A only, and only with seeds 1 to 4. Revision B's figure comes from the model.
+- The netlists were not simulated for this study.
+- The model uses Python's ``random`` for the picks, the victim bank and the traffic, so it repeats the RTL's rates but not its cycles.
+- The long testbench copy and its monitor are not kept in the repository.

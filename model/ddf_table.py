@@ -9,6 +9,19 @@ RECENT_WINDOW = 6           # cycles a write stays in the recent-write table
 KICK_LIMIT = 8
 BUCKET_SAMPLE_PERIOD = 1024
 NEVER = -(1 << 30)
+TICK_CYCLES = 102.4 / 0.84  # core cycles per coarse-time unit at PRESCALE 0
+
+# ENGINE BEHAVIOURS OF THE RTL
+# None of these is required by the specification. Each can be switched on
+# to measure what it costs:
+#   stash_port   a kick is given up when a new entry takes the stash in its slot
+#   fixed_slots  chain p starts steps only in write slot p of every four, and a
+#                free chain takes the one prefetched candidate
+#   retry_once   a chain whose write is lost a second time ends, and its entry
+#                rejoins the queue
+RTL_BEHAVIOURS = ("stash_port", "fixed_slots", "retry_once")
+CANDIDATE_DELAY = 6         # fixed_slots: stash write to the first slot that can take the entry
+CANDIDATE_GAP = 4           # fixed_slots: cycles between two chain starts
 
 
 @dataclass
@@ -19,6 +32,7 @@ class Settings:
     chains: int = 4
     packets: int = 200_000
     seed: int = 1
+    rtl: frozenset = frozenset()
 
 
 @dataclass
@@ -28,6 +42,8 @@ class Results:
     via_stash: int = 0
     kicks: int = 0
     chain_limits: int = 0
+    step_starts: int = 0
+    lost_writes: int = 0
     stash_peak: int = 0
     stash_sum: int = 0
     stash_samples: int = 0
@@ -37,21 +53,23 @@ class Results:
 
 
 class StashEntry:
-    __slots__ = ("stamp", "indexes", "source")
+    __slots__ = ("stamp", "indexes", "source", "pooled")
 
-    def __init__(self, stamp, indexes, source):
+    def __init__(self, stamp, indexes, pooled):
         self.stamp = stamp
         self.indexes = indexes
-        self.source = source         # bank the entry was evicted from, None for a new entry
+        self.source = None           # bank the entry was evicted from, None for a new entry
+        self.pooled = pooled         # cycle it last joined the queue
 
 
 class Chain:
-    __slots__ = ("entry", "kicks", "ready", "snapshot", "read_banks", "decide_at")
+    __slots__ = ("entry", "kicks", "ready", "retried", "snapshot", "read_banks", "decide_at")
 
     def __init__(self, entry, ready):
         self.entry = entry
         self.kicks = 0
         self.ready = ready           # None while a step or its write is in flight
+        self.retried = False         # the step in flight repeats a lost one
         self.snapshot = None
         self.read_banks = ()
         self.decide_at = None
@@ -91,18 +109,23 @@ def fast_indexes(sig):
     return tuple(packed >> 8 * bank & 0xFF for bank in range(BANKS))
 
 
+def coarse_time(cycle):
+    return int(cycle / TICK_CYCLES)
+
+
 class TableModel:
     def __init__(self, settings):
         self.settings = settings
         self.slots = settings.slots
+        self.rtl = settings.rtl
         self.rng = random.Random(settings.seed)
         self.drop_level = DROP_LEVEL[settings.revision]
 
-        # Entries expire in insert order, one every two cycles, which holds the
-        # live count at the target occupancy. Stamps are in cycles.
+        # An entry stamped in one coarse-time unit stays fresh for limit + 0.5
+        # units on average, and one entry is inserted every two cycles.
         self.capacity = BANKS * BUCKETS * self.slots
         self.target = round(settings.occupancy * self.capacity)
-        self.age_limit = 2 * (self.target - 1)
+        self.age_limit = round(2 * self.target / TICK_CYCLES - 0.5)
         self.warmup = 3 * self.target
 
         self.table = [[[None] * self.slots for _ in range(BUCKETS)] for _ in range(BANKS)]
@@ -110,46 +133,71 @@ class TableModel:
         self.stash = []
         self.waiting = deque()
         self.chains = []
+        self.slot_chains = [None] * settings.chains
+        self.next_take = 0
         self.probes = deque()            # (decision cycle, stamp, indexes, measured)
         self.insert_writes = {}          # write cycle -> (bank, index, slot, entry)
-        self.kick_writes = []            # decided, waiting for a write slot
+        self.kick_writes = []            # decided, for the next write slot
+        self.stash_insert_slot = None
+        self.scrub_owed = 0
+        self.last_time = 0
+        self.measuring = False
         self.live = deque()
         self.results = Results()
 
     # HELPERS
-    def free_slots(self, bank, index, snapshot):
-        bucket = self.table[bank][index]
-        limit = self.age_limit
-        return [slot for slot, entry in enumerate(bucket) if entry is None or snapshot - entry[0] > limit]
+    def expired(self, now, stamp):
+        return now - stamp > self.age_limit
 
-    def best_bucket(self, banks, indexes, snapshot):
+    def free_slots(self, bank, index, now):
+        bucket = self.table[bank][index]
+        return [slot for slot, entry in enumerate(bucket) if entry is None or self.expired(now, entry[0])]
+
+    def best_bucket(self, banks, indexes, now):
         best_bank = None
         best_free = []
         for bank in banks:
-            free = self.free_slots(bank, indexes[bank], snapshot)
+            free = self.free_slots(bank, indexes[bank], now)
             if len(free) > len(best_free):
                 best_bank = bank
                 best_free = free
         return best_bank, best_free
 
+    def end_chain(self, chain, cycle, requeue):
+        self.chains.remove(chain)
+        if chain in self.slot_chains:
+            self.slot_chains[self.slot_chains.index(chain)] = None
+        if requeue:
+            chain.entry.pooled = cycle
+            self.waiting.append(chain.entry)
+
     # PROBE DECISION
+    # The bank of the engine's write in the same slot is passed over while
+    # another bank has a free slot.
     def decide_probe(self, cycle, stamp, indexes, measured):
         results = self.results
         bank, free = self.best_bucket(range(BANKS), indexes, stamp)
+        engine_banks = {write.bank for write in self.kick_writes}
+        if bank in engine_banks:
+            other_bank, other_free = self.best_bucket([b for b in range(BANKS) if b not in engine_banks], indexes, stamp)
+            if other_free:
+                bank, free = other_bank, other_free
+
         if free:
             self.insert_writes[cycle + 1] = (bank, indexes[bank], free[0], (stamp, indexes))
             placed = True
         elif len(self.stash) < self.drop_level:
-            entry = StashEntry(stamp, indexes, None)
+            entry = StashEntry(stamp, indexes, cycle + 1)
             self.stash.append(entry)
             self.waiting.append(entry)
+            self.stash_insert_slot = cycle + 1
             placed = True
         else:
             placed = False
 
         if placed:
             self.live.append(stamp)
-        while self.live and stamp - self.live[0] > self.age_limit:
+        while self.live and self.expired(stamp, self.live[0]):
             self.live.popleft()
 
         if measured:
@@ -168,47 +216,108 @@ class TableModel:
             self.written[bank][index][slot] = cycle
             busy.add(bank)
 
-        waiting_writes = []
         for write in self.kick_writes:
-            if self.written[write.bank][write.index][write.slot] > write.decided:
-                write.chain.ready = cycle
-            elif write.bank in busy:
-                waiting_writes.append(write)
+            if write.bank in busy:
+                self.write_lost(write.chain, cycle)
+            elif "stash_port" in self.rtl and write.evicts and self.stash_insert_slot == cycle:
+                self.write_lost(write.chain, cycle)
             else:
                 busy.add(write.bank)
                 self.issue_kick(write, cycle)
-        self.kick_writes = waiting_writes
+        self.kick_writes = []
 
+        now = coarse_time(cycle)
+        if now != self.last_time:
+            self.scrub_owed += 1
+            self.last_time = now
+
+        if "fixed_slots" in self.rtl:
+            self.start_in_own_slot(cycle, busy)
+        else:
+            self.start_oldest(cycle, busy)
+
+    # A lost write repeats its step on the same buckets.
+    def write_lost(self, chain, cycle):
+        self.results.lost_writes += self.measuring
+        if "retry_once" in self.rtl and chain.retried:
+            self.end_chain(chain, cycle, True)
+            return
+        chain.retried = True
+        chain.ready = cycle
+
+    def start_step(self, chain, cycle, busy):
+        entry = chain.entry
+        if chain.retried:
+            banks = [bank for bank in chain.read_banks if bank not in busy]
+        else:
+            banks = [bank for bank in range(BANKS) if bank != entry.source and bank not in busy]
+        if not banks:
+            return False
+        chain.ready = None
+        chain.snapshot = coarse_time(cycle)
+        chain.read_banks = banks
+        chain.decide_at = cycle + DECISION_DELAY
+        self.results.step_starts += self.measuring
+        return True
+
+    # STEP STARTS, SPECIFICATION
+    # Waiting entries start chains at once, ready chains go oldest first, and
+    # the scrubber takes a slot that no chain needs, or any slot once it owes
+    # two bucket visits.
+    def start_oldest(self, cycle, busy):
         while len(self.chains) < self.settings.chains and self.waiting:
             self.chains.append(Chain(self.waiting.popleft(), cycle))
 
         ready = [chain for chain in self.chains if chain.ready is not None and chain.ready <= cycle]
+        if self.scrub_owed >= 2 or (self.scrub_owed and not ready):
+            self.scrub_owed -= 1
+            return
         ready.sort(key=lambda chain: chain.ready)
         for chain in ready:
-            entry = chain.entry
-            if cycle - entry.stamp > self.age_limit:
-                self.stash.remove(entry)
-                self.chains.remove(chain)
-                continue
-            banks = [bank for bank in range(BANKS) if bank != entry.source and bank not in busy]
-            if banks:
-                chain.ready = None
-                chain.snapshot = cycle
-                chain.read_banks = banks
-                chain.decide_at = cycle + DECISION_DELAY
-                break
+            if self.start_step(chain, cycle, busy):
+                return
+            self.end_chain(chain, cycle, True)
+
+    # STEP STARTS, RTL
+    # A free chain takes the prefetched candidate, which is ready
+    # CANDIDATE_DELAY cycles after its entry joined the queue and then again
+    # CANDIDATE_GAP cycles after the last take. Chain 0's slot goes to the
+    # scrubber first.
+    def start_in_own_slot(self, cycle, busy):
+        owner = (cycle // 2) % self.settings.chains
+        chain = self.slot_chains[owner]
+        if chain is not None:
+            if chain.ready is not None and chain.ready <= cycle and not self.start_step(chain, cycle, busy):
+                self.end_chain(chain, cycle, True)
+            return
+
+        if owner == 0 and self.scrub_owed:
+            self.scrub_owed -= 1
+            return
+        if cycle < self.next_take:
+            return
+        for entry in self.waiting:
+            if entry.pooled + CANDIDATE_DELAY <= cycle:
+                self.waiting.remove(entry)
+                chain = Chain(entry, cycle)
+                self.chains.append(chain)
+                self.slot_chains[owner] = chain
+                self.next_take = cycle + CANDIDATE_GAP
+                self.start_step(chain, cycle, busy)
+                return
 
     # The entry and the victim swap in the cycle the kick write is issued.
     def issue_kick(self, write, cycle):
         results = self.results
         chain = write.chain
         entry = chain.entry
+        chain.retried = False
         victim = self.table[write.bank][write.index][write.slot]
         self.table[write.bank][write.index][write.slot] = (entry.stamp, entry.indexes)
         self.written[write.bank][write.index][write.slot] = cycle
         if not write.evicts:
             self.stash.remove(entry)
-            self.chains.remove(chain)
+            self.end_chain(chain, cycle, False)
             return
 
         entry.stamp, entry.indexes = victim
@@ -218,45 +327,41 @@ class TableModel:
         if chain.kicks < KICK_LIMIT:
             chain.ready = cycle
         else:
-            self.chains.remove(chain)
-            self.waiting.append(entry)
+            self.end_chain(chain, cycle, True)
             results.chain_limits += 1
 
     # KICK STEP DECISION
+    # An expired entry is freed here, so it stays held until its step.
     def decide_step(self, cycle, chain):
         entry = chain.entry
         chain.decide_at = None
-        bank, free = self.best_bucket(chain.read_banks, entry.indexes, chain.snapshot)
-        if free:
-            self.kick_writes.append(KickWrite(chain, bank, entry.indexes[bank], free[0], cycle, False))
+        if self.expired(chain.snapshot, entry.stamp):
+            self.stash.remove(entry)
+            self.end_chain(chain, cycle + 2, False)
             return
 
-        victims = []
-        for bank in chain.read_banks:
-            index = entry.indexes[bank]
-            pick = self.rng.randrange(self.slots)
-            if cycle - self.written[bank][index][pick] >= RECENT_WINDOW:
-                victims.append((bank, pick))
-        if not victims:
-            chain.ready = cycle + 1
-            return
+        for bank in sorted(chain.read_banks):
+            free = self.free_slots(bank, entry.indexes[bank], chain.snapshot)
+            if free:
+                self.kick_writes.append(KickWrite(chain, bank, entry.indexes[bank], free[0], cycle, False))
+                return
 
-        bank, slot = self.rng.choice(victims)
-        self.kick_writes.append(KickWrite(chain, bank, entry.indexes[bank], slot, cycle, True))
+        bank = self.rng.choice(chain.read_banks)
+        index = entry.indexes[bank]
+        slot = self.rng.randrange(self.slots)
+        if cycle - self.written[bank][index][slot] < RECENT_WINDOW:
+            self.end_chain(chain, cycle + 2, True)
+            return
+        self.kick_writes.append(KickWrite(chain, bank, index, slot, cycle, True))
 
     def count_full_buckets(self, cycle):
         full = 0
+        now = coarse_time(cycle)
         for bank in range(BANKS):
             for index in range(BUCKETS):
-                full += not self.free_slots(bank, index, cycle)
+                full += not self.free_slots(bank, index, now)
         self.results.full_buckets += full
         self.results.bucket_samples += BANKS * BUCKETS
-
-    def expire_waiting(self, cycle):
-        limit = self.age_limit
-        for entry in [entry for entry in self.waiting if cycle - entry.stamp > limit]:
-            self.waiting.remove(entry)
-            self.stash.remove(entry)
 
     # MAIN LOOP
     # Probes launch on even cycles, writes and kick steps use the odd ones.
@@ -266,10 +371,11 @@ class TableModel:
         issued = 0
         cycle = 0
         while issued < total or self.probes:
+            self.measuring = issued > self.warmup
             if cycle % 2 == 0 and issued < total:
                 sig = self.rng.getrandbits(SIG_BITS)
                 measured = issued >= self.warmup
-                self.probes.append((cycle + DECISION_DELAY, cycle, fast_indexes(sig), measured))
+                self.probes.append((cycle + DECISION_DELAY, coarse_time(cycle), fast_indexes(sig), measured))
                 issued += 1
             elif cycle % 2 == 1:
                 self.arbitrate(cycle)
@@ -278,9 +384,8 @@ class TableModel:
                 self.decide_probe(*self.probes.popleft())
             for chain in [chain for chain in self.chains if chain.decide_at == cycle]:
                 self.decide_step(cycle, chain)
-            self.expire_waiting(cycle)
 
-            if issued > self.warmup:
+            if self.measuring:
                 level = len(self.stash)
                 results.stash_sum += level
                 results.stash_samples += 1
@@ -301,6 +406,8 @@ def measure(settings):
         "stash_mean": results.stash_sum / results.stash_samples,
         "occupancy_percent": 100 * results.live_sum / results.inserts / model.capacity,
         "kicks_per_insert": results.kicks / results.inserts,
+        "steps_per_insert": results.step_starts / results.inserts,
+        "lost_writes_per_insert": results.lost_writes / results.inserts,
         "full_bucket_percent": 100 * results.full_buckets / results.bucket_samples,
         "chain_limits": results.chain_limits,
         "lost": results.lost,

@@ -3,7 +3,7 @@ import argparse
 import multiprocessing
 import time
 
-from ddf_table import Settings, measure
+from ddf_table import RTL_BEHAVIOURS, Settings, measure
 
 COLUMNS = [
     ("SLOTS", 5, lambda run, figures: run.slots),
@@ -19,6 +19,8 @@ COLUMNS = [
     ("held %", 6, lambda run, figures: f"{figures['occupancy_percent']:.1f}"),
     ("full %", 6, lambda run, figures: f"{figures['full_bucket_percent']:.1f}"),
     ("kicks", 5, lambda run, figures: f"{figures['kicks_per_insert']:.2f}"),
+    ("steps", 5, lambda run, figures: f"{figures['steps_per_insert']:.2f}"),
+    ("lost wr", 7, lambda run, figures: f"{figures['lost_writes_per_insert']:.3f}"),
     ("limits", 6, lambda run, figures: figures["chain_limits"]),
 ]
 
@@ -37,6 +39,34 @@ def plan(packets, seed):
     return runs
 
 
+# The RTL's engine behaviours one at a time, all together, and all but one,
+# at SLOTS = 4, revision A and 90%, over four seeds each.
+def rtl_study(packets, seed):
+    cases = [("specification", ())]
+    cases += [(name, (name,)) for name in RTL_BEHAVIOURS]
+    cases.append(("RTL", RTL_BEHAVIOURS))
+    cases += [(f"RTL without {name}", tuple(other for other in RTL_BEHAVIOURS if other != name))
+              for name in RTL_BEHAVIOURS]
+    runs = []
+    for name, behaviours in cases:
+        for number in range(4):
+            runs.append((name, Settings(packets=packets, seed=seed + number, rtl=frozenset(behaviours))))
+    return runs
+
+
+def print_study(runs, outcomes):
+    print(f"{'case':32s} {'lost/M':>6s} {'lost per seed':>15s} {'peak':>4s} {'mean':>5s} {'steps':>5s} {'lost wr':>7s}")
+    names = list(dict.fromkeys(name for name, _ in runs))
+    for name in names:
+        rows = [figures for (case, _), (figures, _) in zip(runs, outcomes) if case == name]
+        lost = [figures["lost"] for figures in rows]
+        inserts = sum(figures["inserts"] for figures in rows)
+        average = lambda key: sum(figures[key] for figures in rows) / len(rows)
+        print(f"{name:32s} {1e6 * sum(lost) / inserts:6.0f} {'/'.join(map(str, lost)):>15s} "
+              f"{max(figures['stash_peak'] for figures in rows):4d} {average('stash_mean'):5.2f} "
+              f"{average('steps_per_insert'):5.2f} {average('lost_writes_per_insert'):7.3f}")
+
+
 def timed(run):
     start = time.time()
     figures = measure(run)
@@ -48,7 +78,18 @@ def main():
     parser.add_argument("--packets", type=int, default=200_000)
     parser.add_argument("--seed", type=int, default=1, help="seed of the first run, then one up a run")
     parser.add_argument("--workers", type=int, default=4, choices=range(1, 5))
+    parser.add_argument("--rtl-study", action="store_true", help="measure the RTL's engine behaviours instead")
     arguments = parser.parse_args()
+
+    if arguments.rtl_study:
+        study = rtl_study(arguments.packets, arguments.seed)
+        print(f"{arguments.packets} measured packets a run, seeds {arguments.seed} to {arguments.seed + 3}")
+        start = time.time()
+        with multiprocessing.Pool(arguments.workers) as pool:
+            outcomes = pool.map(timed, [run for _, run in study], chunksize=1)
+        print_study(study, outcomes)
+        print(f"wall time {time.time() - start:.0f} s with {arguments.workers} workers")
+        return
 
     runs = plan(arguments.packets, arguments.seed)
     print(f"{arguments.packets} measured packets a run, seeds {runs[0].seed} to {runs[-1].seed}")
