@@ -2024,6 +2024,62 @@ module ddf_tb;
         end
   endtask
 
+  // The scrubber owes one bucket visit for each advance of the coarse time and never more than three at once.
+  // Expired entries are therefore cleared no faster than the time advances, also while kick chains run.
+  task automatic check_scrub_pace();
+    localparam int CHURN_LIMIT = 40;
+    logic [31:0] group;
+    bit skipped [256];
+    int placed;
+    int cleared;
+    int allowed;
+    longint expired_from;
+    stimulus::send_flush();
+    clear_buckets();
+    group = fresh_buckets();
+    for (int i = 0; i < 256; i++)
+      skipped[i] = 1'b0;
+    for (int b = 0; b < 4; b++)
+      skipped[group[8 * b +: 8]] = 1'b1;
+
+    // fill the other buckets
+    for (int i = 0; i < 256; i++)
+      if (!skipped[i])
+        for (int k = 0; k < 4 * SLOTS; k++) begin
+          wait_room(16);
+          void'(send_new({4{8'(i)}}, placed));
+        end
+    wait_drained(3000);
+    wait_time(time_high + CHURN_LIMIT + 2);
+
+    // younger group into the stash
+    for (int m = 0; m < BUCKET_SLOTS + 4; m++)
+      void'(send_new(group, placed));
+    wait_drained(1000);
+    expired_from = cycle;
+    stimulus::write_register(ADDRESS_AGE_LIMIT, CHURN_LIMIT);
+    wait_cycles(3000);
+
+    // one slot of every filled bucket
+    slot_results.delete();
+    for (int i = 0; i < 256; i++)
+      if (!skipped[i])
+        for (int b = 0; b < 4; b++) begin
+          wait_room(32);
+          stimulus::read_slot(b, i, 0, 1);
+        end
+    wait_drained(20000);
+
+    cleared = 0;
+    foreach (slot_results[i])
+      if (!slot_results[i].value[31])
+        cleared++;
+    allowed = time_high - time_low_at[expired_from] + 3;
+    expect_true(cleared <= allowed, $sformatf("scrub pace: %0d buckets cleared over %0d advances of the coarse time",
+                                              cleared, allowed - 3));
+    $display("scrub pace: %0d of %0d buckets cleared, at most %0d allowed", cleared, slot_results.size(), allowed);
+  endtask
+
   task automatic test_readback();
     signature_t sig;
     int found [signature_t];
@@ -2098,6 +2154,8 @@ module ddf_tb;
     wait_drained(3000);
     wait_cycles(100);
     check_placements();
+
+    check_scrub_pace();
 
     // core reset, then every slot reads back empty
     pulse_core_reset(CORE_RESET_CYCLES);
@@ -2218,7 +2276,7 @@ module ddf_tb;
     case (test_name)
       "ages": watchdog_cycles = 400000;
       "reset_min", "workload": watchdog_cycles = 80000;
-      "readback": watchdog_cycles = 150000;
+      "readback": watchdog_cycles = 250000;
       default: watchdog_cycles = 40000;
     endcase
     start_up();
