@@ -30,7 +30,7 @@ step() {
 step rtl-lint make rtl-lint
 # The three levels' function checks run side by side, each with its own threads and folder.
 for level in $levels; do
-  signoff run signoff/$level.toml --only lock,design,bench,mutants -j "$threads" --out build/ci/signoff_$level \
+  signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_$level \
     > build/ci/function-$level.out 2>&1 &
 done
 wait
