@@ -188,6 +188,13 @@ The traffic and the bench's occupancy are not the cause. The model now uses the 
 
 Revision B drops at 12 entries and is hit harder. With the RTL engine the model loses about 2,060 per million in revision B at ``SLOTS`` = 4 and 90% (404, 456, 394 and 391 over seeds 1 to 4), against about 16 per million under the specification's rules (section Run).
 
+Fix
+~~~
+
+The stash now has two write ports, so a new entry and a kick's victim are both written in the cycle they meet, and a kick write is lost only to a new-insert write on its bank. With the same long bench copy (seeds 1 to 4, 190,168 counted probes each) the RTL then lost 0, 0, 1 and 2 inserts, 3.9 per million, with a mean stash level of 3.73 and 0.063 lost writes per insert. The model with every RTL behaviour but the stash-port one gives 4 per million (1, 1, 1 and 0) and a mean level of 3.83. The fix cost the top 1,494 cells in synthesis (21,735 to 23,229). The figures above the Fix section describe the RTL before it.
+
+A configuration slot read also has priority over an engine write in its bank, and the chain then ends instead of repeating its step. Delayed writes does not name this case. It needs configuration traffic during inserts and was not measured.
+
 Not checked
 ~~~~~~~~~~~
 

@@ -128,9 +128,11 @@ Recent-write table
 
 Delayed writes
   Kick steps and scrubs read and write only in odd slots. A kick write or a scrub clear can lose its slot
-  to a new-insert write. A chain whose write is lost reads the same buckets again and decides afresh, and a
-  scrub clear that loses its slot is dropped and the bucket is visited again later. A probe avoids the bank
-  that the engine's next write needs when another bank has a free slot.
+  to a new-insert write on the same bank. A chain whose write is lost reads the same buckets again and
+  decides afresh, and a scrub clear that loses its slot is dropped and the bucket is visited again later. A
+  probe avoids the bank that the engine's next write needs when another bank has a free slot. A new entry
+  that goes into the stash in the slot of a kick does not cost the kick its write, because the stash takes
+  both in one cycle (see Stash below).
 
 Requesters
   The reads of one kick step are granted together in one cycle, on those of its banks that the cycle's
@@ -150,6 +152,11 @@ Stash
   only changes made in the last cycle reach the decision late. An entry on a chain stays in its stash entry.
   Each kick swaps the victim into that stash entry in the cycle the kick's write is issued. An entry being
   moved is therefore held in one place only, a bank slot, a stash entry or the recent-write table.
+
+  The stash has two write ports, one for new entries and one for victim swaps, and both can write in the
+  same cycle. They never write the same entry, because a new entry takes an entry that is not held and a
+  swap goes to its chain's entry, which is held and claimed. An RTL assertion in ``ddf_stash`` checks this
+  in every bench run.
 
 Age-out
   A slot is fresh while ``(now - stamp) mod 2^15`` is at most the age limit (Interface, Verdict rules). An

@@ -20,7 +20,6 @@ module ddf_decision
   // STASH
   input  logic                                  stash_seen,        // T2
   input  logic                                  stash_full,
-  output logic                                  stash_insert_next, // in the coming odd slot
   output logic                                  bank_taken_next,   // the new-insert write needs the engine's bank
   output logic                                  stash_insert,      // T7
   output logic [SIG_BITS-1:0]                   stash_insert_sig,
@@ -249,9 +248,6 @@ module ddf_decision
   logic insert6;
   logic to_stash6;
   logic drop6;
-
-  // A new entry that finds no free slot is known from registers early in
-  // D2, so the engine can keep its kick out of the stash's write slot.
   logic any_free6;
 
   assign any_free6 = has_free != '0;
@@ -259,7 +255,6 @@ module ddf_decision
   assign insert6 = new6 & any_free6;
   assign to_stash6 = new6 & ~any_free6 & ~stash_full;
   assign drop6 = new6 & ~any_free6 & stash_full;
-  assign stash_insert_next = to_stash6;
   assign bank_taken_next = new6 & (engine_write_bank != '0) & (has_free == engine_write_bank);
 
   logic [BANKS-1:0] near6;

@@ -7,7 +7,6 @@ module ddf_engine
   input  logic                                  scan_en,
   input  logic                                  halt,        // start no step
   input  logic                                  flush,
-  input  logic                                  stash_insert_next,  // a new entry takes the stash's write slot
   input  logic                                  bank_taken_next,    // the new-insert write takes the engine's bank
   output logic                                  idle,
 
@@ -450,13 +449,13 @@ module ddf_engine
   end
 
   // D3: WRITE REQUEST
-  // A chain's write is given up when the new-insert write takes its bank,
-  // or when a kick meets a new stash entry, which owns the stash's one
-  // write port in that slot. Both are known from registers early in this
-  // cycle, so the chain reads its buckets again instead of ending.
+  // A chain's write is given up when the new-insert write takes its bank.
+  // That is known from registers early in this cycle, so the chain reads
+  // its buckets again instead of ending. A new entry that goes into the
+  // stash in the same slot costs the kick nothing, because the stash
+  // writes it and the victim in one cycle.
   logic                  d3_owner;     // chain or scrub step of this slot
   logic                  d3_writes;
-  logic                  kick_blocked;
   logic                  write_lost;
   logic                  d3_write;
   logic [BANKS-1:0]      d3_write_bank;
@@ -464,11 +463,9 @@ module ddf_engine
 
   assign d3_owner = own_active | own_scrub;
   assign d3_writes = (d3_action == ACTION_PLACE) | (d3_action == ACTION_KICK) | (d3_action == ACTION_CLEAR);
-  assign kick_blocked = (d3_action == ACTION_KICK) & stash_insert_next;
-  assign write_lost = ((d3_action == ACTION_PLACE) | (d3_action == ACTION_KICK)) & (kick_blocked | bank_taken_next);
-  // A write that loses its bank to the new-insert write is refused by the
-  // arbiter, so only a blocked kick is held back here.
-  assign d3_write = ~odd_slot & d3_owner & d3_writes & ~kick_blocked;
+  assign write_lost = ((d3_action == ACTION_PLACE) | (d3_action == ACTION_KICK)) & bank_taken_next;
+  // A write that loses its bank is still requested, and the arbiter refuses it.
+  assign d3_write = ~odd_slot & d3_owner & d3_writes;
   assign d3_write_bank = {BANKS{d3_write}} & (BANKS'(1) << d3_bank);
   assign d3_write_index = own_read_index[d3_bank];
 

@@ -23,7 +23,7 @@ module ddf_stash
   input  logic [STASH_ENTRIES-1:0]          claim_set,      // one-hot
   input  logic                              claim_clear,
   input  logic [$clog2(STASH_ENTRIES)-1:0]  claim_clear_number,
-  input  logic                              swap,           // victim replaces the entry on its chain, never with insert
+  input  logic                              swap,           // victim replaces the entry on its chain
   input  logic [$clog2(STASH_ENTRIES)-1:0]  swap_number,
   input  logic [SIG_BITS-1:0]               swap_sig,
   input  logic [STAMP_BITS-1:0]             swap_stamp,
@@ -87,12 +87,11 @@ module ddf_stash
   );
 
   // ENTRY CONTENTS
-  logic [SIG_BITS-1:0]                      write_sig;
-  logic [STAMP_BITS-1:0]                    write_stamp;
-
-  assign write_sig = swap ? swap_sig : insert_sig;
-  assign write_stamp = swap ? swap_stamp : insert_stamp;
-
+  // A new entry and a kick's victim can arrive in the same cycle, so every
+  // entry selects between the two write ports. They never meet in one
+  // entry, because a new entry takes one that is not held and a swap goes
+  // to a claimed one. The selects are therefore one-hot, and an AND-OR of
+  // them maps to one cell a bit where a mux takes two.
   logic [STASH_ENTRIES-1:0][SIG_BITS-1:0]   sig;
   logic [STASH_ENTRIES-1:0][STAMP_BITS-1:0] stamp;
   logic [STASH_ENTRIES-1:0][1:0]            bank;
@@ -113,10 +112,10 @@ module ddf_stash
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_sig <= write_sig;
-      entry_stamp <= write_stamp;
+      entry_sig <= ({SIG_BITS{swap_here[e]}} & swap_sig) | ({SIG_BITS{insert_here[e]}} & insert_sig);
+      entry_stamp <= ({STAMP_BITS{swap_here[e]}} & swap_stamp) | ({STAMP_BITS{insert_here[e]}} & insert_stamp);
       entry_bank <= swap_bank;
-      entry_from_bank <= swap;
+      entry_from_bank <= swap_here[e];
     end
 
     assign sig[e] = entry_sig;
@@ -176,7 +175,7 @@ module ddf_stash
   // ASSERTIONS
   always_ff @(posedge clk) begin
     if (rst_n && insert)
-      assert (!full && !swap);
+      assert (!full);
     if (rst_n && swap)
       assert (held[swap_number] && claimed[swap_number]);
     if (rst_n && remove)
@@ -187,6 +186,10 @@ module ddf_stash
     // An entry with a step in flight is never given to a new insert, even once it has expired.
     if (rst_n)
       assert ((insert_here & claimed) == '0);
+
+    // A new entry and a victim in one cycle are both written, to different entries.
+    if (rst_n && insert && swap)
+      assert (insert_here != '0 && swap_here != '0 && (insert_here & swap_here) == '0);
   end
 
 endmodule

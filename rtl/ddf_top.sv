@@ -406,7 +406,6 @@ module ddf_top
   // STASH
   logic                     stash_seen;
   logic                     stash_full;
-  logic                     stash_insert_next;
   logic                     bank_taken_next;
   logic                     stash_insert;
   logic [SIG_BITS-1:0]      stash_insert_sig;
@@ -529,7 +528,6 @@ module ddf_top
     .t0_wraps           (age_wraps),
     .stash_seen         (stash_seen),
     .stash_full         (stash_full),
-    .stash_insert_next  (stash_insert_next),
     .bank_taken_next    (bank_taken_next),
     .stash_insert       (stash_insert),
     .stash_insert_sig   (stash_insert_sig),
@@ -587,7 +585,6 @@ module ddf_top
     .scan_en             (scan_en),
     .halt                (halt),
     .flush               (flush),
-    .stash_insert_next   (stash_insert_next),
     .bank_taken_next     (bank_taken_next),
     .idle                (engine_idle),
     .slot_count          (slot_count),
