@@ -259,4 +259,8 @@ rsp_stale         out   4      slot valid and expired
 rsp_entry         out   64     slot ``req_pick``
 ================= ===== ====== ==============================================================
 
+Between responses ``rsp_hit``, ``rsp_live``, ``rsp_stale`` and ``rsp_entry`` hold the last response. From a reset until the first response after it they are undefined. If the writes one and two cycles after a read both replace one of its slots, the read returns the later write's entry.
+
+A bank takes a request only when its reset has been released for two cycles (stages 2 and 3 of the reset tree lie inside the bank). Reads in flight when the bank enters reset give no response, writes sampled before it still land, and the table keeps its contents through a reset. The shortest reset that a bank sees is 7 cycles, one less than the pin minimum, because the synchronizer can resolve the falling edge a cycle late.
+
 A write reaches the macro at the end of the cycle after it is sampled. A read sampled one or two cycles before a write of the same bucket has already read the macro, so the top marks the written slots in the write's forward masks, and the bank replaces those slots of the read's data before its compares.

@@ -36,3 +36,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched after placement, and the RTL ties scan_out low"
+
+# The recent-write table and the probe compares hide most forwarding and reset faults from the top's ports,
+# so the bank also has a bench of its own.
+[[extra_bench]]
+top = "ddf_bank_tb"
+files = ["tb/ddf_bank_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=forward", "+test=reset"]
+timescale = "1ns/1ps"
