@@ -31,12 +31,20 @@ proc read_constraints {sdc} {
   }
 }
 
+# PARTITION CLOCK INSERTION
+# Each partition's tree is built to this mean insertion delay at SS, and
+# the top taps the partition's clock pin that much earlier than its own
+# registers.
+set partition_insertion {ddf_bank 250 ddf_sig 270}
+
 # CLOCK SLEW
 # The builder can hang leaf buffers 50 to 80 um apart on one BUFx12 (the
-# bank's t3 gate, the signature partition's register tree), and their
-# inputs then read 70 to 110 ps at TT against the limit of 60. A tree
-# buffer whose loads see more than the limit is upsized, and one already
-# at the largest size hands its slow loads to a new buffer at their centre.
+# bank's t3 and near trees, the signature partition's register tree), and
+# their inputs read 70 to 110 ps at TT against the limit of 60. A tree
+# buffer whose loads see more than the limit is upsized, and one already at
+# the largest size hands its slow loads to a new buffer at their centre.
+# Repeaters halfway to far loads were tried in the bank and did not
+# converge, because the halfway point often lies over a macro.
 proc pin_slew {name} {
   tee -quiet -variable slews [list report_slews -scenes tt $name]
   set worst 0.0
@@ -46,12 +54,22 @@ proc pin_slew {name} {
   return $worst
 }
 
+# A macro's clock pin can lie 40 um from the macro's origin, so positions
+# are taken at the pins.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc repair_clock_slew {limit estimate} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
   set split [llength [get_cells -quiet clock_split_*]]
-  for {set pass 0} {$pass < 4} {incr pass} {
+  # insert_buffer legalizes through the detailed placer, which crashes in
+  # pointOffMacro (signal 8) until it has run once in the session.
+  detailed_placement
+  for {set pass 0} {$pass < 3} {incr pass} {
     set changed 0
     foreach inst [$block getInsts] {
       set size [lsearch $clock_sizes [[$inst getMaster] getName]]
@@ -68,7 +86,7 @@ proc repair_clock_slew {limit estimate} {
       foreach iterm [$output getITerms] {
         if {[$iterm isInputSignal] && [pin_slew [$iterm getName]] > $limit} {
           lappend slow_pins [$iterm getName]
-          lassign [[$iterm getInst] getLocation] x y
+          lassign [pin_centre $iterm] x y
           lappend xs $x
           lappend ys $y
         }

@@ -170,7 +170,7 @@ insert_buffer -net [$root_net getName] -buffer_cell BUFx12_ASAP7_75t_L -location
   -buffer_name clock_root
 estimate_parasitics -placement
 
-set target_insertion [dict get {ddf_bank 250 ddf_sig 270} $level]
+set target_insertion [dict get $partition_insertion $level]
 set insertion_tolerance 10
 # Each padding buffer takes the size that brings the mean nearest the
 # target, since one BUFx12 alone overshot the bank's window by 3 ps.

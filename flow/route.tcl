@@ -16,6 +16,21 @@ tee -variable global_log [list global_route -congestion_iterations 30 \
 estimate_parasitics -global_routing
 report_stage "global routes over the repaired netlist"
 
+# LAST REPAIR
+# The fresh routes differ from those the previous stage repaired on, and
+# the bank's hold at FF fell from +10.6 to -14.2 ps. The few nets changed
+# here are routed incrementally.
+if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0 || [sta::worst_slack_scene [sta::find_scene ff] min] < 0} {
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $build_dir/logs/6_congestion_last.rpt
+  estimate_parasitics -global_routing
+  report_stage "after the last repair"
+}
+
 # GATE TO DETAILED ROUTING
 # Detailed routing takes most of the stage, so it starts only when the
 # global routes meet setup within 20 ps and hold within 5 ps.

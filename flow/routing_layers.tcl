@@ -1,10 +1,11 @@
 # ROUTING LAYERS
 # Partitions route on M2 to M6 and leave M7 to the top. The tree was
 # built on M5 estimates, and on M2 and M3 the signature partition's tree
-# came out 30 ps later with 75 ps of skew, so clock nets are held to M4
-# and above. With 0.35 on M2 and 0.30 on M3 the bank's pin corner kept its
+# came out 30 ps later with 75 ps of skew. On M4 a bank trunk then read
+# 104 ps of slew at TT where its estimate read under 45, so clock nets use
+# M5 and up. With 0.35 on M2 and 0.30 on M3 the bank's pin corner kept its
 # overflow through 60 rounds of rip-up, so less is held back.
 set max_routing_layer [dict get {ddf_bank M6 ddf_sig M6 ddf_top M7} $level]
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal M2-$max_routing_layer -clock M5-$max_routing_layer
 set_global_routing_layer_adjustment M2-M3 0.15
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.10
