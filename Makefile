@@ -64,3 +64,7 @@ xcheck-case: synth
 
 # SCAN SHIFT AND REVISION B HOOK CHECKS
 -include flow/checks.mk
+
+# TOP BACK END, SIGN-OFF AND HAND-OFF VIEWS
+-include flow/backend_top.mk
+-include flow/signoff.mk

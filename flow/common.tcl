@@ -54,3 +54,49 @@ if {[ord::get_db_block] != "NULL"} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
+
+# MACRO PINS OFF THE M5 TRACKS
+# An M5 track that crosses a macro's M4 signal pins draws the router to a
+# via inside the pin, and on the bank's westernmost macro every such pin
+# then failed with DRT-0255. Moved 24 nm, the macro routed. A placed macro
+# is therefore nudged by the smallest step that leaves 2 nm clear between
+# its pins and every M5 track, within the core. The signature partition's
+# pins are 36 nm wide on a 48 nm pitch, which leaves few positions.
+proc clear_pin_tracks {inst} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  set tracks [$grid getGridX]
+  set core [$block getCoreArea]
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  set low 1e12
+  set high -1e12
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      set pin [$iterm getBBox]
+      set low [expr {min($low, [$pin xMin] - $x)}]
+      set high [expr {max($high, [$pin xMax] - $x)}]
+    }
+  }
+  set steps {0}
+  for {set step 2} {$step < 48} {incr step 2} {
+    lappend steps $step [expr {-$step}]
+  }
+  foreach step $steps {
+    if {[$box xMin] + $step < [$core xMin] || [$box xMax] + $step > [$core xMax]} {
+      continue
+    }
+    set clear 1
+    foreach track $tracks {
+      if {$track >= $x + $step + $low - 2 && $track <= $x + $step + $high + 2} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      $inst setLocation [expr {$x + $step}] $y
+      return $step
+    }
+  }
+  error "no position within 46 nm keeps [$inst getName]'s pins off the M5 tracks"
+}

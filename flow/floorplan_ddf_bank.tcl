@@ -59,6 +59,7 @@ proc place_slot_macro {inst x y orientation} {
   global dbu
   $inst setOrient $orientation
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  puts "[$inst getName]: moved [clear_pin_tracks $inst] nm to clear its pins of the M5 tracks"
   $inst setPlacementStatus FIRM
 }
 

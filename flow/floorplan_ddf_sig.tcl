@@ -60,6 +60,7 @@ foreach entry $macros {orientation x} $placements {
   set inst [lindex $entry 1]
   $inst setOrient $orientation
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($macro_y * $dbu)}]
+  puts "[$inst getName]: moved [clear_pin_tracks $inst] nm to clear its pins of the M5 tracks"
   $inst setPlacementStatus FIRM
 }
 
