@@ -182,6 +182,8 @@ flush in traffic                                 earlier packets answered agains
                                                  an empty one; no beat accepted while the clear runs
 misframed packet                                 one word with misframed high; its credit returns, framing restarts
 stash full (16, or 12 in revision B)             the insert is dropped and the word says not recorded
+new stash entry and a kick in one write slot     both enter the stash and the kick is not cancelled; STASH_INS
+                                                 counts both (the second one cycle later) and KICKS one
 ================================================ ====================================================================
 
 Resets

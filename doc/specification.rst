@@ -30,7 +30,8 @@ bank partition      ddf_bank   ``u_bank0`` to         ``SLOTS`` x ``fakeram_256x
 
 - ``SLOTS`` = 4 gives 16 table macros and 2 profile macros, 18 in all. Only the bank changes with
   ``SLOTS``. A slot adds only a few hundred cells, and ``SLOTS`` is not used to reach a size. Of the
-  accepted values 3 to 5, only 4 and 5 keep every insert at 90% occupancy (see Insert engine and stash).
+  accepted values 3 to 5, only 4 and 5 keep the lost inserts at 90% occupancy to a few per million (see
+  Insert engine and stash).
 - The partitions are hardened once each and placed in the top as macros. The one bank abstract is placed
   four times in four orientations.
 - Every partition port is registered on the partition side, and every top input from a partition is
@@ -211,13 +212,16 @@ Stash entries age out like slots: an expired entry matches no probe. It stays he
 drop level, until a chain step visits it and frees it. A new insert only ever takes an entry that is not held,
 so an entry with a step in flight is never given away while it expires. Otherwise a new insert could take it
 during the step, the kick's swap would then overwrite it, and one of the two entries would be lost. The drop
-level counts held entries, because revision B re-drives the drop net from that count.
+level counts held entries, because revision B re-drives the drop net from that count. The new entry's stash
+write, the verdict's recorded bit, DROPS and STATUS bit 0 all follow the drop net, so B's change moves all
+four together.
 
 Four chains were chosen from a slot-level estimate made for the plan, at 90% occupancy with one miss every
-two cycles. The cycle-level model (Reference model) agrees that four chains lose no insert at ``SLOTS`` = 4
-or 5 in either revision, and that one chain is not enough. It also finds that ``SLOTS`` = 3 loses inserts
-under these rules, which the slot-level estimate did not show. The bench's workload run reports the
-lost-insert rate of the RTL.
+two cycles. The cycle-level model (Reference model) finds that four chains lose no insert at ``SLOTS`` = 4 or
+5 in revision A and about 16 per million at ``SLOTS`` = 4 in revision B, and that one chain is not enough. It
+also finds that ``SLOTS`` = 3 loses inserts under these rules, which the slot-level estimate did not show.
+The RTL lost 3.9 per million in revision A over four long runs of the bench's workload (Reference model,
+"Lost inserts in the RTL against the model").
 
 Configuration
 -------------
@@ -615,9 +619,11 @@ level               estimate        synthesized      flops
 =================== =============== ================ ===========
 ``ddf_sig``         20,000          12,967           1,777
 ``ddf_bank``, each  21,000          2,464            682
-top own logic       12,000          21,843           6,660
-whole block         116,000         44,666           11,165
+top own logic       12,000          23,229           6,660
+whole block         116,000         46,052           11,165
 =================== =============== ================ ===========
+
+The top's figure includes the stash's second write port (1,494 cells), added after the first synthesis because a kick write must not give way to a new stash entry (Hazards, "Delayed writes").
 
 The top's own logic is larger than its estimate. Most of it is storage that the function needs: the 16-entry packet queue that the credits require, the 16-entry stash with its per-entry compares, the four chains and the verdict FIFO.
 

@@ -60,8 +60,9 @@ if {[ord::get_db_block] != "NULL"} {
 # via inside the pin, and on the bank's westernmost macro every such pin
 # then failed with DRT-0255. Moved 24 nm, the macro routed. A placed macro
 # is therefore nudged by the smallest step that leaves 2 nm clear between
-# its pins and every M5 track, within the core. The signature partition's
-# pins are 36 nm wide on a 48 nm pitch, which leaves few positions.
+# its pins and every M5 track, within the core and clear of the macros
+# already placed. The signature partition's pins are 36 nm wide on a 48 nm
+# pitch, which leaves few positions.
 proc clear_pin_tracks {inst} {
   set block [ord::get_db_block]
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
@@ -84,6 +85,19 @@ proc clear_pin_tracks {inst} {
   }
   foreach step $steps {
     if {[$box xMin] + $step < [$core xMin] || [$box xMax] + $step > [$core xMax]} {
+      continue
+    }
+    set overlap 0
+    foreach other [$block getInsts] {
+      if {$other != $inst && [[$other getMaster] isBlock] && [$other getPlacementStatus] == "FIRM"} {
+        set other_box [$other getBBox]
+        if {[$box xMin] + $step < [$other_box xMax] && [$box xMax] + $step > [$other_box xMin] &&
+            [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+          set overlap 1
+        }
+      }
+    }
+    if {$overlap} {
       continue
     }
     set clear 1

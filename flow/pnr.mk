@@ -3,7 +3,7 @@ PNR_THREADS ?= 8
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 VIEW_CORNERS := SS TT FF
-VIEW_SOURCE ?= 4_place
+VIEW_SOURCE ?= 6_final
 
 .PHONY: floorplan pdn place views pnr-ci check-floorplan check-floorplan-case
 .PHONY: $(foreach level,$(LEVELS),place-$(level))

@@ -28,7 +28,8 @@ module ddf_regs
   input  logic                  count_packet,
   input  logic                  count_duplicate,
   input  logic                  count_insert,
-  input  logic                  count_stash_insert,
+  input  logic                  count_stash_insert, // a new entry
+  input  logic                  count_stash_swap,   // a kick's victim, possibly in the same cycle
   input  logic                  count_kick,
   input  logic                  count_drop,
   input  logic                  set_framing_error,
@@ -86,7 +87,19 @@ module ddf_regs
   logic [COUNTERS-1:0]        count_event;
   logic [COUNTERS-1:0][31:0]  counter;
 
-  assign count_event = {count_drop, count_kick, count_stash_insert, count_insert, count_duplicate, count_packet};
+  // A new entry and a victim can enter the stash in one write slot. The
+  // second is counted in the next cycle, which carries no stash write.
+  logic stash_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stash_second <= 1'b0;
+    else
+      stash_second <= count_stash_insert & count_stash_swap;
+  end
+
+  assign count_event = {count_drop, count_kick, count_stash_insert | count_stash_swap | stash_second, count_insert,
+                        count_duplicate, count_packet};
 
   // Each counter is two 16-bit halves. The upper half steps with the event
   // that wraps the lower one, which a register marks in advance, so no path
@@ -156,5 +169,11 @@ module ddf_regs
 
   always_ff @(posedge rdata_clk)
     access_rdata <= read_value;
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (rst_n && stash_second)
+      assert (!count_stash_insert && !count_stash_swap);
+  end
 
 endmodule
