@@ -4,6 +4,9 @@ Design review
 The plan was reviewed by reviewers who had no part in it and who worked concrete cases through it, and the
 plan was fixed for every fault they showed. R1 to R12 come from the first review, S1 to S4 from a second
 review of the fixed plan, and the rows marked suspected were folded into the plan without a shown case.
+T1 to T3 come from a review of the stash's second write port, added after a study found that a new stash
+entry cancelled kick writes (Reference model, "Lost inserts in the RTL against the model"). That review
+found no failing case for the port itself.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +146,28 @@ review of the fixed plan, and the rows marked suspected were folded into the pla
      - Framing restarts after ``hdr_last``. Each misframed packet produces exactly one word, marked
        misframed and not recorded, which returns its credit.
      - ``framing``
+   * - T1
+     - Revision B drops at 12 entries. If the new entry's stash write did not follow the kept drop net, a
+       dropped insert would still enter the stash, a later probe of its signature would be called a
+       duplicate, and the 12-entry bound would be lost.
+     - medium
+     - The new entry's stash write, the recorded bit, DROPS and STATUS bit 0 all follow the drop net, as
+       the specification now states.
+     - ``check-hooks`` (drop net with its function); revision B's own checks (not written yet)
+   * - T2
+     - A new entry and a victim in one write slot counted once in STASH_INS, so STASH_INS minus KICKS fell
+       below the entries sent to the stash.
+     - low
+     - The second write is counted in the next cycle, which carries no stash write, with an assertion that
+       it does not. The interface's Where requests meet gives the outcome.
+     - RTL assertion in ``ddf_regs``, checked in every bench run; the bench reads STASH_INS only as a
+       snapshot, so no run checks the count itself
+   * - T3
+     - The specification's lost-insert statements and the top's planned size no longer matched the RTL.
+     - low
+     - The specification gives the measured rates (3.9 per million in revision A, about 16 in B from the
+       model) and the synthesized size with the second port.
+     - long workload runs (Reference model, "Lost inserts in the RTL against the model")
    * - scrub
      - Under full traffic the scrubber, last in the arbiter's order, might never be granted, and stamps
        could wrap into looking fresh.
