@@ -63,13 +63,38 @@ if {[ord::get_db_block] != "NULL"} {
 # its pins and every M5 track, within the core and clear of the macros
 # already placed. The signature partition's pins are 36 nm wide on a 48 nm
 # pitch, which leaves few positions.
+#
+# The pins must also sit on the M4 tracks. With the bank's band 0.81 um
+# deeper, the tracks ran along the pins' top edges and one pin of the
+# fourth macro was left unconnected (DRT-0206). So the macro first moves
+# down, by less than one M4 pitch, until its first pin's centre lies on a
+# track; the pins repeat at a multiple of that pitch.
 proc clear_pin_tracks {inst} {
   set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  lassign [$inst getLocation] x y
+  set rows [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      set pin [$iterm getBBox]
+      set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      break
+    }
+  }
+  set drop 0
+  foreach row $rows {
+    if {$row <= $centre && $centre - $row < 48} {
+      set drop [expr {$centre - $row}]
+    }
+  }
+  if {[[$inst getBBox] yMin] - $drop < [$core yMin]} {
+    error "[$inst getName] cannot move down $drop nm onto the M4 tracks"
+  }
+  set y [expr {$y - $drop}]
+  $inst setLocation $x $y
+  set box [$inst getBBox]
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
   set tracks [$grid getGridX]
-  set core [$block getCoreArea]
-  set box [$inst getBBox]
-  lassign [$inst getLocation] x y
   set low 1e12
   set high -1e12
   foreach iterm [$inst getITerms] {
@@ -109,7 +134,7 @@ proc clear_pin_tracks {inst} {
     }
     if {$clear} {
       $inst setLocation [expr {$x + $step}] $y
-      return $step
+      return [list $step [expr {-$drop}]]
     }
   }
   error "no position within 46 nm keeps [$inst getName]'s pins off the M5 tracks"

@@ -39,7 +39,11 @@ set row_width [expr {$pairs * (2 * $macro_width + $pin_channel) + $lone * ($macr
 set core_width [expr {ceil($row_width / $site_width) * $site_width}]
 set macro_area [expr {$macro_count * $macro_width * $macro_height}]
 set core_height [expr {($planned_area / $target_utilization + $macro_area) / $core_width}]
-set core_height [expr {max($core_height, $macro_height + $halo + 2.0)}]
+# The band below the macros carries the request and response buses to both
+# pin channels. At 3.6 um its global route overflowed by 35 on M2, M4 and
+# M6, so it is kept at least 4.2 um deep.
+set inner_band 4.2
+set core_height [expr {max($core_height, $macro_height + $inner_band)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 puts [format "bank outline: cells %.1f um2 (planned %.1f), core %.2f x %.2f um" \
   $cell_area $planned_area $core_width $core_height]
@@ -59,7 +63,7 @@ proc place_slot_macro {inst x y orientation} {
   global dbu
   $inst setOrient $orientation
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  puts "[$inst getName]: moved [clear_pin_tracks $inst] nm to clear its pins of the M5 tracks"
+  puts "[$inst getName]: moved [join [clear_pin_tracks $inst] { and }] nm in x and y to put its pins on the M4 tracks and off the M5 tracks"
   $inst setPlacementStatus FIRM
 }
 

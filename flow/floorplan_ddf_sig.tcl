@@ -60,7 +60,7 @@ foreach entry $macros {orientation x} $placements {
   set inst [lindex $entry 1]
   $inst setOrient $orientation
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($macro_y * $dbu)}]
-  puts "[$inst getName]: moved [clear_pin_tracks $inst] nm to clear its pins of the M5 tracks"
+  puts "[$inst getName]: moved [join [clear_pin_tracks $inst] { and }] nm in x and y to put its pins on the M4 tracks and off the M5 tracks"
   $inst setPlacementStatus FIRM
 }
 

@@ -10,9 +10,20 @@ source flow/routing_layers.tcl
 # GLOBAL ROUTE AGAIN
 # Every net is routed afresh over the repaired netlist, and the stage stops
 # on any overflow.
+# The signature partition's fresh route kept 164 overflow at the bottom
+# edge of its macros after 30 rounds of rip-up where the first route had
+# none, so this one gets 60.
 pin_access
-tee -variable global_log [list global_route -congestion_iterations 30 \
+tee -variable global_log [list global_route -congestion_iterations 60 -allow_congestion \
   -congestion_report_file $build_dir/logs/6_congestion_final.rpt -verbose]
+set overflow [lindex [regexp -all -inline -line {^Total\s.*\s([0-9]+)\s*$} $global_log] end]
+if {$overflow == ""} {
+  error "no overflow figure found in the global router's report"
+}
+puts "global route overflow: $overflow"
+if {$overflow > 0} {
+  error "global routing left $overflow overflow, see $build_dir/logs/6_congestion_final.rpt"
+}
 estimate_parasitics -global_routing
 report_stage "global routes over the repaired netlist"
 

@@ -9,3 +9,10 @@ set max_routing_layer [dict get {ddf_bank M6 ddf_sig M6 ddf_top M7} $level]
 set_routing_layers -signal M2-$max_routing_layer -clock M5-$max_routing_layer
 set_global_routing_layer_adjustment M2-M3 0.15
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.10
+
+# The signature partition's escape band fills M3 and M5 at the bottom edge
+# of its macros, and its second global route kept 169 overflow there while
+# M5 and M6 were 18% and 13% used overall. Nothing is held back on them.
+if {$level == "ddf_sig"} {
+  set_global_routing_layer_adjustment M5-M6 0.0
+}
