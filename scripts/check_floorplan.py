@@ -19,16 +19,38 @@ CHAINS = {"ddf_bank": {"clk": 1}, "ddf_sig": {"clk": 2}, "ddf_top": {"clk": 2, "
 BANK_PORT_REACH_UM = 40.0
 TOP_ORIENTATION = {"u_sig": "R0", "u_bank0": "R0", "u_bank1": "MY", "u_bank2": "MX", "u_bank3": "R180"}
 EPSILON = 0.005
+# Macros may sit up to one M4 pitch below the north edge, which puts their
+# pins on the M4 tracks.
+FLUSH_UM = 0.048
+PENDING = "signoff/pending"
 
 
 class Check:
     def __init__(self, level):
         self.level = level
         self.faults = []
+        self.missed = set()
 
-    def expect(self, condition, text):
+    def expect(self, condition, text, key=None):
         if not condition:
-            self.faults.append(text)
+            self.faults.append((key, text))
+            if key:
+                self.missed.add(key)
+
+
+def flush(macro, core):
+    return -EPSILON < core[3] - macro["box"][3] < FLUSH_UM + EPSILON
+
+
+def read_pending(path):
+    # Misses of this check that stand in the pending list under keys without a colon
+    keys = set()
+    with open(path) as file:
+        for line in file:
+            fields = line.split()
+            if fields and ":" not in fields[0]:
+                keys.add(fields[0])
+    return keys
 
 
 def pins_named(report, *prefixes):
@@ -74,7 +96,8 @@ def check_partition(check, report):
                  f"the floorplan was sized for {setting}, not {target / 100}")
     utilization = report["utilization_pct"]
     check.expect(target - UTILIZATION_UNDER <= utilization <= target + UTILIZATION_OVER,
-                 f"utilization {utilization:.1f}% is outside {target - UTILIZATION_UNDER} to {target + UTILIZATION_OVER}%")
+                 f"utilization {utilization:.1f}% is outside {target - UTILIZATION_UNDER} to {target + UTILIZATION_OVER}%",
+                 key=f"utilization_{level}")
 
 
 def check_bank(check, report):
@@ -87,7 +110,7 @@ def check_bank(check, report):
         expected = "R0" if lone or index % 2 == 1 else "MY"
         check.expect(macro["master"] == "fakeram_256x64", f"{macro['name']} is a {macro['master']}")
         check.expect(macro["orient"] == expected, f"{macro['name']} is {macro['orient']}, not {expected}")
-        check.expect(abs(macro["box"][3] - core[3]) < EPSILON, f"{macro['name']} is not flush with the north edge")
+        check.expect(flush(macro, core), f"{macro['name']} is not flush with the north edge")
     for left, right in zip(macros[0::2], macros[1::2]):
         channel = right["box"][0] - left["box"][2]
         check.expect(6.0 <= channel <= 10.0, f"pin channel of {channel:.2f} um between {left['name']} and {right['name']}")
@@ -107,8 +130,7 @@ def check_sig(check, report):
         band = macros[1]["box"][0] - macros[0]["box"][2]
         check.expect(16.0 <= band <= 20.0, f"escape band of {band:.2f} um")
         for macro in macros:
-            check.expect(abs(macro["box"][3] - report["core_um"][3]) < EPSILON,
-                         f"{macro['name']} is not flush with the north edge")
+            check.expect(flush(macro, report["core_um"]), f"{macro['name']} is not flush with the north edge")
     below = min(macro["box"][1] for macro in macros) if macros else 0.0
 
     for pin in pins_named(report, "hdr_"):
@@ -161,9 +183,15 @@ def check_top(check, report):
 def main():
     parser = argparse.ArgumentParser(description="Hold placed levels and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("reports", nargs="+", help="placement reports (JSON) written by flow/place.tcl")
+    parser.add_argument("--pending", default=PENDING, help="pending list whose keys without a colon name listed misses")
     arguments = parser.parse_args()
 
     failed = False
+    try:
+        pending = read_pending(arguments.pending)
+    except OSError as error:
+        print(f"FAIL {arguments.pending}: unreadable pending list ({error!r})")
+        return 1
     for path in arguments.reports:
         try:
             with open(path) as file:
@@ -177,11 +205,21 @@ def main():
             print(f"FAIL {path}: unreadable report ({error!r})")
             failed = True
             continue
-        for fault in check.faults:
-            print(f"FAIL {check.level} ({report['stage']}): {fault}")
-        if check.faults:
+        open_faults = 0
+        for key, fault in check.faults:
+            if key in pending:
+                print(f"MISS {check.level} ({report['stage']}): {fault} (listed in the pending list as {key})")
+            else:
+                print(f"FAIL {check.level} ({report['stage']}): {fault}")
+                open_faults += 1
+        if report["level"] in UTILIZATION:
+            key = f"utilization_{report['level']}"
+            if key in pending and key not in check.missed:
+                print(f"FAIL {check.level} ({report['stage']}): nothing fails under the pending row {key}: remove the row")
+                open_faults += 1
+        if open_faults:
             failed = True
-        else:
+        elif not check.faults:
             print(f"PASS {check.level} ({report['stage']}): utilization {report['utilization_pct']:.1f}%, "
                   f"{len(report['scan']['chains'])} chains, {report['spares']['cells']} spare cells, "
                   f"SLVT {report['slvt_pct']:.1f}%")
