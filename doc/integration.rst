@@ -40,6 +40,22 @@ other     half the period               BUFx2 driver, 4 fF
 
 Every header input goes straight to a flop inside ``ddf_sig`` next to the west edge, and every verdict output comes from a flop next to the east edge.
 
+Flat timing
+-----------
+
+The top's own sign-off run times each partition by its timing view, so it sees neither the paths inside a partition nor how a copy's flops line up with the top's clock tree. We therefore also time the whole hierarchy flat in OpenSTA with ``make flat-timing``, which ``make signoff`` runs after the three levels' sign-off runs. It reads every level's final netlist and extracted parasitics from that level's sign-off folder (``build/signoff/<level>/layout/final.v`` and ``parasitics/<corner>.spef``), and each partition's parasitics are read once for every copy, under its instance name. The top's functional SDC is applied with propagated clocks, and the SRAMs keep the 10% derate that the partitions' own SDCs give them.
+
+Each corner (SS, TT and FF) is timed in an ``sta`` session of its own. A corner fails on any of the following:
+
+- a missing input file, or any message while the parasitics or the SDC are read
+- a driver that has a load but no parasitics
+- an unconstrained endpoint or an unclocked register
+- negative setup or hold slack, recovery, removal and clock gating checks included
+
+The worst paths and the annotation and constraint reports are written to ``build/flat_timing/<corner>/``. The log also gives the worst hold slack inside each partition copy beside the figure of that partition's own run, because a copy reads slightly worse flat than alone.
+
+Note that only the functional mode is timed flat, and shift mode is left to each level's own run. The top's port budgets are counted from the mean clock arrival over every flop of the flat design, the partitions' flops included, whereas the top's own run counts only its own registers.
+
 Power
 -----
 

@@ -57,6 +57,12 @@ step check-hooks-case make check-hooks-case
 # The floorplan check must refuse the kept bad report.
 step floorplan-check-case make check-floorplan-case
 
+# SIGN-OFF SCRIPTS
+# Their full runs need routed levels, which CI does not build, so each is held to its failing case here.
+step check-targets-case make check-targets-case
+step signoff-verdict-case make signoff-verdict-case THREADS="$threads"
+step handoff-case make handoff-case
+
 # EARLY CONSTRAINT CHECKS
 for level in $levels; do
   step early-$level make early-$level THREADS="$threads"

@@ -1,0 +1,170 @@
+# SIGN-OFF
+# Every level is built to GDS first. The steps then run in this order,
+# each even when one before it failed, and the target fails at the end if
+# any did. The top's run comes after the partitions' runs, which its check
+# 'levels' reads.
+.PHONY: signoff handoff flat-timing flat-timing-case check-targets check-targets-case signoff-verdict-case
+.PHONY: scan-shift-final check-hooks-final $(addprefix signoff-,$(LEVELS)) $(addprefix flat-timing-,SS TT FF)
+.PHONY: $(addprefix handoff-,$(LEVELS)) handoff-case
+
+STA ?= sta
+SIGNOFF_OUT := build/signoff
+FINAL_GDS := $(foreach level,$(LEVELS),build/$(level)/6_final.gds)
+SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) flat-timing check-targets check-floorplan scan-shift-final \
+	check-hooks-final xcheck
+
+signoff: $(FINAL_GDS)
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "=== $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; \
+	echo "SIGN-OFF PASS: $(SIGNOFF_STEPS)"
+
+# LEVEL RUNS
+# OPEN is accepted because it means that every failure is listed in
+# signoff/pending. PARTIAL, FAIL and ERROR are not.
+signoff_verdict = tail -n 1 $(1) | grep -Eq '^SIGNOFF (PASS|OPEN) '
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	set -o pipefail; $(SIGNOFF) run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$* $(if $(filter 1,$(RECORD)),--record) \
+		2>&1 | tee $(SIGNOFF_OUT)/$*.log
+	$(call signoff_verdict,$(SIGNOFF_OUT)/$*.log)
+
+# A run of the design check alone ends PARTIAL, which must be refused.
+signoff-verdict-case:
+	@mkdir -p build/signoff_verdict_case
+	-$(SIGNOFF) run signoff/ddf_bank.toml --only design --out build/signoff_verdict_case/ddf_bank \
+		> build/signoff_verdict_case/ddf_bank.log 2>&1
+	tail -n 1 build/signoff_verdict_case/ddf_bank.log | grep -q '^SIGNOFF PARTIAL '
+	! $(call signoff_verdict,build/signoff_verdict_case/ddf_bank.log)
+
+# FINAL NETLISTS
+# The scan shift and the kept-net check read the routed netlists. Chain
+# lengths are still taken from the placement reports, since nothing after
+# placement changes a chain.
+scan-shift-final: $(foreach level,$(LEVELS),build/$(level)/6_final.v build/$(level)/4_place.json)
+	$(PYTHON) scripts/scan_shift.py $(foreach level,$(LEVELS),--netlist $(level)=build/$(level)/6_final.v) \
+		--out build/scan_shift_final
+
+check-hooks-final: build/ddf_top/6_final.v | $(SS_PLAIN_LIBS)
+	$(PYTHON) scripts/check_hooks.py $< --liberty $(SS_PLAIN_LIBS) --out build/check_hooks_final
+
+# FLAT TIMING
+# Each corner is timed in an sta session of its own, on the netlists and
+# parasitics that the levels' sign-off runs wrote.
+FLAT_CORNERS ?= SS TT FF
+FLAT_SOURCE ?= $(SIGNOFF_OUT)
+FLAT_OUT ?= build/flat_timing
+FLAT_UNANNOTATED_LIMIT ?= 0
+
+flat_env = CORNER=$(1) OUT=$(FLAT_OUT)/$(1) SDC=constraints/ddf_top.func.sdc \
+	LIBERTY='$($(1)_PLAIN_LIBS) $(MACRO_LIBS)' \
+	NETLISTS='$(foreach level,$(LEVELS),$(FLAT_SOURCE)/$(level)/layout/final.v)' \
+	PARASITICS='$(foreach level,$(LEVELS),$(level) $(FLAT_SOURCE)/$(level)/parasitics/$(1).spef)' \
+	OWN_REPORTS='$(foreach level,$(PARTITIONS),$(level) $(FLAT_SOURCE)/$(level)/report.json)' \
+	UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT)
+
+flat-timing:
+	$(MAKE) --no-print-directory -k $(addprefix flat-timing-,$(FLAT_CORNERS))
+
+$(addprefix flat-timing-,SS TT FF): flat-timing-%: | $(SS_PLAIN_LIBS) $(TT_PLAIN_LIBS) $(FF_PLAIN_LIBS)
+	@mkdir -p $(FLAT_OUT)/$*
+	@$(call flat_env,$*) $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+		> $(FLAT_OUT)/$*.log 2>&1; status=$$?; \
+		grep -E '^(flat |hold inside |FLAT TIMING |Error)' $(FLAT_OUT)/$*.log; \
+		echo "log in $(FLAT_OUT)/$*.log"; exit $$status
+
+# A copy of the sign-off folders in which the bank's parasitics have lost
+# every other net. The slow corner must then fail on unannotated drivers.
+FLAT_CASE := build/flat_timing_case
+
+flat-timing-case: tests/cases/spef_drop_nets.py
+	rm -rf $(FLAT_CASE)
+	for level in $(LEVELS); do \
+		mkdir -p $(FLAT_CASE)/source/$$level/layout $(FLAT_CASE)/source/$$level/parasitics || exit 1; \
+		for file in layout/final.v parasitics/SS.spef report.json; do \
+			ln -s $(abspath $(FLAT_SOURCE))/$$level/$$file $(FLAT_CASE)/source/$$level/$$file || exit 1; \
+		done; \
+	done
+	rm $(FLAT_CASE)/source/ddf_bank/parasitics/SS.spef
+	$(PYTHON) tests/cases/spef_drop_nets.py $(FLAT_SOURCE)/ddf_bank/parasitics/SS.spef \
+		$(FLAT_CASE)/source/ddf_bank/parasitics/SS.spef
+	! $(MAKE) --no-print-directory flat-timing-SS FLAT_SOURCE=$(FLAT_CASE)/source FLAT_OUT=$(FLAT_CASE)
+	grep -q '^FLAT TIMING FAIL (SS): [0-9]* loaded drivers lack parasitics' $(FLAT_CASE)/SS.log
+
+# TARGETS THAT SIGNOFF DOES NOT MEASURE
+# Each final database is read into a JSON extract, and the script judges
+# the extracts together with the levels' IR drop from their sign-off runs.
+TARGETS_STAGE ?= 6_final
+TARGETS_OUT := build/check_targets
+TARGETS_EXTRACTS := $(foreach level,$(LEVELS),$(TARGETS_OUT)/$(level).json)
+
+$(TARGETS_OUT)/%.json: build/%/$(TARGETS_STAGE).odb flow/targets.tcl
+	@mkdir -p $(@D)
+	ODB=$< OUT=$@.part $(OPENROAD) -no_init -no_splash -exit -threads 1 -log $(TARGETS_OUT)/$*.log flow/targets.tcl
+	mv $@.part $@
+
+check-targets: $(TARGETS_EXTRACTS)
+	$(PYTHON) scripts/check_targets.py $^ --signoff $(SIGNOFF_OUT)
+
+# Kept extracts and reports with a wide channel, SLVT over its share, an
+# under-filled bank, a spare gap, a gated spare flop and a drop over the
+# budget. Each must be named.
+TARGETS_CASE := tests/cases/check_targets
+
+check-targets-case:
+	@mkdir -p build/check_targets_case
+	! $(PYTHON) scripts/check_targets.py $(foreach level,$(LEVELS),$(TARGETS_CASE)/$(level).json) \
+		--signoff $(TARGETS_CASE)/signoff > build/check_targets_case/check.log
+	cat build/check_targets_case/check.log
+	grep -q '^FAIL ddf_top: a channel is 14.00 um wide' build/check_targets_case/check.log
+	grep -q '^FAIL ddf_top: SLVT share 30.0% is over' build/check_targets_case/check.log
+	grep -q '^FAIL ddf_bank: utilization 40.0% is not within' build/check_targets_case/check.log
+	grep -q '^FAIL ddf_bank: the site at .* from the nearest spare nand' build/check_targets_case/check.log
+	grep -q '^FAIL ddf_sig: spare_0_flop is not on an ungated leaf of clk' build/check_targets_case/check.log
+	grep -q '^FAIL ir_drop: top 1.90% and ddf_sig 0.70% add up to 2.60%' build/check_targets_case/check.log
+
+# HAND-OFF VIEWS
+# Per level: GDS, abstract, timing views, the signed-off netlist, its
+# parasitics at each corner and the constraints of both modes. Views
+# written before the final database are refused, since they would describe
+# an earlier layout.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := SS TT FF
+views_current = for view in $(1); do test $$view -nt $(2) || { echo "$$view is older than $(2)"; exit 1; }; done
+
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: build/$(1)/6_final.gds
+$(HANDOFF)/$(1)/$(1).lef: build/$(1)/views/$(1).lef
+$(HANDOFF)/$(1)/$(1).v: $(SIGNOFF_OUT)/$(1)/layout/final.v
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib: build/$(1)/views/$(1)_$(corner).lib
+$(HANDOFF)/$(1)/$(1)_$(corner).spef: $(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef
+)
+$(foreach mode,func shift,$(HANDOFF)/$(1)/$(1).$(mode).sdc: constraints/$(1).$(mode).sdc
+)
+HANDOFF_FILES_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+	$(foreach mode,func shift,$(HANDOFF)/$(1)/$(1).$(mode).sdc)
+
+handoff-$(1): $$(HANDOFF_FILES_$(1))
+	$$(call views_current,build/$(1)/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/views/$(1)_$(corner).lib),build/$(1)/6_final.odb)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+$(foreach level,$(LEVELS),$(HANDOFF_FILES_$(level))):
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(addprefix handoff-,$(LEVELS))
+
+# A view written before its database must be refused.
+handoff-case:
+	rm -rf build/handoff_case
+	mkdir -p build/handoff_case
+	touch -d '1 hour ago' build/handoff_case/ddf_bank_SS.lib
+	touch build/handoff_case/6_final.odb
+	! ( $(call views_current,build/handoff_case/ddf_bank_SS.lib,build/handoff_case/6_final.odb) )
