@@ -7,7 +7,13 @@ set block [ord::get_db_block]
 # FILL
 # Plain fillers only. The kit's decap cells carry M1 shapes that can come
 # too close to wires already routed.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The placer asks for a filler of each threshold flavour's implant (LVTN
+# stops it with DPL-0050 when only RVT fillers are given).
+set fillers {}
+foreach flavour {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 foreach net {VDD VSS} {
@@ -29,7 +35,7 @@ if {$unrouted > 0} {
 # Written before extraction, which drops the router's patches.
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $build_dir/6_final.v
+write_verilog -remove_cells $fillers $build_dir/6_final.v
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -45,7 +45,10 @@ repair_clock_slew 55.0 -global_routing
 # changed nets are left for the next stage, which routes every net afresh.
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+# The bank's hold at FF read 18 ps worse once extracted than on its global
+# routes (-8.7 ps against +9.2), so it keeps 20 ps in hand here.
+set hold_margin [dict get {ddf_bank 20 ddf_sig 10 ddf_top 10} $level]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 estimate_parasitics -global_routing

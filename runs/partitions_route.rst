@@ -45,3 +45,10 @@ Bank band below the macros
 --------------------------
 
 After the macros were nudged, the bank's global route overflowed by 35 (M6 25, M2 5, M4 5), all in the 3.6 um band below the macros, where the request and response buses run to both pin channels. The band is now at least 4.2 um deep, which makes the bank 0.81 um taller (82.89 x 46.44 um of core).
+
+Hold on extracted wires
+-----------------------
+
+The first routed bank met setup, but once extracted its hold at FF read -8.7 ps (TNS -73.8 ps, 24 endpoints, all scan inputs of compare registers), where its global routes had shown +9.2 ps. The tree also came out faster than estimated (mean insertion 198 ps at SS against 250 ps on placement estimates). We tried a repair on the routed database (extraction, hold repair, incremental global route of the changed nets, detailed route). The hold repair inserted no buffer (RSZ-0064), and the detailed route then left 505 nets open (``checkConnectivity break``), so that stage was dropped. The bank now keeps 20 ps of hold margin in its repair on global routes instead of 10.
+
+The final stage also asked for fillers of every threshold flavour, since with RVT fillers alone it stopped with DPL-0050 (no fillers for LVTN).
