@@ -95,7 +95,14 @@ set stage 4_place
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) == "global"} {
   set stage 3_global
 } else {
+  # The SDC holds scan_en constant, and repair_design then left its net of
+  # some 700 scan enables unbuffered (8.8 ns of slew at sign-off), so the
+  # case analysis is lifted while the design rules are repaired.
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics -placement
   set_dont_use $slvt_cells
   repair_timing -setup -repair_tns 100
   unset_dont_use $slvt_cells
@@ -241,7 +248,8 @@ foreach row [$block getRows] {
 set chain_entries {}
 foreach chain $chain_report {
   lassign $chain scan_in_name scan_out_name domain length
-  set last [[[[$block findBTerm $scan_out_name] getNet] getFirstOutput] getInst]
+  set port_buffer [[[[$block findBTerm $scan_out_name] getNet] getFirstOutput] getInst]
+  set last [[[[$port_buffer findITerm A] getNet] getFirstOutput] getInst]
   lappend chain_entries [format {{"scan_in": %s, "scan_out": %s, "clock": "%s", "length": %d, "ends_on_first_stage": %s}} \
     [quoted $scan_in_name] [quoted $scan_out_name] $domain $length \
     [expr {[$last getName] in $first_stages ? "true" : "false"}]]

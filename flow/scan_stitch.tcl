@@ -141,7 +141,17 @@ foreach domain $chain_domains {
     if {$undriven != "NULL" && [llength [$undriven getITerms]] == 0 && [llength [$undriven getBTerms]] == 0} {
       odb::dbNet_destroy $undriven
     }
-    $scan_out connect $previous
+    # The port gets a buffer of its own, as every other output has, placed
+    # at the pin and legalized with the rest.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] \
+      "scan_out_buffer_[llength $chain_report]"]
+    [$buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_port_[llength $chain_report]"]
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    set pin_box [$scan_out getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
     lappend chain_report [list $scan_in_name $scan_out_name $domain [llength $piece]]
   }
 }
