@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run of the physical flow that was kept or that decided something. Slack is setup slack at SS 0.63 V 100 C with the SDC's 5% derates and 25 ps uncertainty, on ideal clocks and placement estimates of the wires. The SRAM views are typical only and the top reads its partitions from abstracts of their placed state, so every figure is an estimate. Hold, overflow and DRC are left blank until the flow reaches the clock tree and routing. From the clock tree on, slack is read on the propagated tree, hold is the worst hold slack at FF, and the partitions' figures come from one session with SS, TT and FF loaded.
+One row for each run of the physical flow that was kept or that decided something. Slack is setup slack at SS 0.63 V 100 C with the SDC's 5% derates and 25 ps uncertainty, on ideal clocks and placement estimates of the wires. The SRAM views are typical only and the top reads its partitions from abstracts of their placed state, so every figure is an estimate. Hold, overflow and DRC are left blank until the flow reaches the clock tree and routing. From the clock tree on, slack is read on the propagated tree, hold is the worst hold slack at FF, and the partitions' figures come from one session with SS, TT and FF loaded, on the flow's own extraction once routed. The sign-off row gives the sign-off run's own figures (its extraction, each corner alone).
 
 ============================ ======== ================== ======= ========== ==== ======== === ============= ===============================
 run                          level    stage reached      WNS ps  TNS ps     hold overflow DRC cell area um2 record
@@ -24,4 +24,10 @@ bank global route            ddf_bank global route                              
 sig clock tree               ddf_sig  clock tree         0.0     0          9.5                2366.2        ddf_sig_route.rst
 sig global route             ddf_sig  global route       -4.2    -7.1       -34  0            2366.2        ddf_sig_route.rst
 top placement, hooks kept    ddf_top  detailed placement -23.8   -232.8                       4386.8        ddf_top_place_rtl_fix.rst
+bank routed, first           ddf_bank detailed route     0.0     0          -8.7 0        DRT-0255               partitions_route.rst
+bank routed, band 4.2 um     ddf_bank detailed route     0.0     0          -8.7 0        0                 partitions_route.rst
+bank ECO on routed db        ddf_bank detailed route                                      505 open               partitions_route.rst
+bank final, hold margin 20   ddf_bank GDS                0.0     0          -8.5 0        0                 partitions_route.rst
+bank sign-off, full          ddf_bank signoff OPEN       -15.5   -15.5      +10.1 0        0   527.8         partitions_route.rst
+sig fresh route, 30 rounds   ddf_sig  global route                               164                        partitions_route.rst
 ============================ ======== ================== ======= ========== ==== ======== === ============= ===============================
