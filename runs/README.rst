@@ -3,31 +3,31 @@ Runs
 
 One row for each run of the physical flow that was kept or that decided something. Slack is setup slack at SS 0.63 V 100 C with the SDC's 5% derates and 25 ps uncertainty, on ideal clocks and placement estimates of the wires. The SRAM views are typical only and the top reads its partitions from abstracts of their placed state, so every figure is an estimate. Hold, overflow and DRC are left blank until the flow reaches the clock tree and routing. From the clock tree on, slack is read on the propagated tree, hold is the worst hold slack at FF, and the partitions' figures come from one session with SS, TT and FF loaded, on the flow's own extraction once routed. The sign-off row gives the sign-off run's own figures (its extraction, each corner alone).
 
-============================ ======== ================== ======= ========== ==== ======== === ============= ===============================
-run                          level    stage reached      WNS ps  TNS ps     hold overflow DRC cell area um2 record
-============================ ======== ================== ======= ========== ==== ======== === ============= ===============================
-sig placement, first         ddf_sig  global placement   crashed crashed                                    ddf_sig_place_crash.rst
-sig placement                ddf_sig  detailed placement +17.2   0                            2280.2        ddf_sig_place_crash.rst
-bank placement               ddf_bank detailed placement +65.3   0                            475.0
-bank CI stop                 ddf_bank legalized global   +65.3   0                            475.0
-top grid, first              ddf_top  power grid         failed                                             ddf_top_pdn_reserved_tracks.rst
-top placement, first         ddf_top  detailed placement -171.7  -116,717.6                   4448.8        ddf_top_place.rst
-top placement, second        ddf_top  detailed placement -183.0  -138,133.0                   4472.7        ddf_top_place.rst
-top placement, committed SDC ddf_top  detailed placement -183.0  -138,133.0                   4472.7        ddf_top_place.rst
-first synthesis              ddf_bank synthesis                                               385.7         synthesis_first.rst
-first synthesis              ddf_sig  synthesis                                               2066.9        synthesis_first.rst
-second synthesis             ddf_top  synthesis                                               3554.4        synthesis_first.rst
-top placement, RTL fix       ddf_top  detailed placement -0.05   -0.05                        4369.8        ddf_top_place_rtl_fix.rst
-bank clock tree              ddf_bank clock tree         0.0     0          10.1               533.4         ddf_bank_route_congestion.rst
-bank global route, first     ddf_bank global route                               148          559.5         ddf_bank_route_congestion.rst
-bank global route            ddf_bank global route                               17           533.4         ddf_bank_route_congestion.rst
-sig clock tree               ddf_sig  clock tree         0.0     0          9.5                2366.2        ddf_sig_route.rst
-sig global route             ddf_sig  global route       -4.2    -7.1       -34  0            2366.2        ddf_sig_route.rst
-top placement, hooks kept    ddf_top  detailed placement -23.8   -232.8                       4386.8        ddf_top_place_rtl_fix.rst
-bank routed, first           ddf_bank detailed route     0.0     0          -8.7 0        DRT-0255               partitions_route.rst
-bank routed, band 4.2 um     ddf_bank detailed route     0.0     0          -8.7 0        0                 partitions_route.rst
-bank ECO on routed db        ddf_bank detailed route                                      505 open               partitions_route.rst
-bank final, hold margin 20   ddf_bank GDS                0.0     0          -8.5 0        0                 partitions_route.rst
-bank sign-off, full          ddf_bank signoff OPEN       -15.5   -15.5      +10.1 0        0   527.8         partitions_route.rst
-sig fresh route, 30 rounds   ddf_sig  global route                               164                        partitions_route.rst
-============================ ======== ================== ======= ========== ==== ======== === ============= ===============================
+============================ ======== ================== ======= ========== ===== ======== ======== ============= ===============================
+run                          level    stage reached      WNS ps  TNS ps     hold  overflow DRC      cell area um2 record
+============================ ======== ================== ======= ========== ===== ======== ======== ============= ===============================
+sig placement, first         ddf_sig  global placement   crashed crashed                                          ddf_sig_place_crash.rst
+sig placement                ddf_sig  detailed placement +17.2   0                                  2280.2        ddf_sig_place_crash.rst
+bank placement               ddf_bank detailed placement +65.3   0                                  475.0
+bank CI stop                 ddf_bank legalized global   +65.3   0                                  475.0
+top grid, first              ddf_top  power grid         failed                                                   ddf_top_pdn_reserved_tracks.rst
+top placement, first         ddf_top  detailed placement -171.7  -116,717.6                         4448.8        ddf_top_place.rst
+top placement, second        ddf_top  detailed placement -183.0  -138,133.0                         4472.7        ddf_top_place.rst
+top placement, committed SDC ddf_top  detailed placement -183.0  -138,133.0                         4472.7        ddf_top_place.rst
+first synthesis              ddf_bank synthesis                                                     385.7         synthesis_first.rst
+first synthesis              ddf_sig  synthesis                                                     2066.9        synthesis_first.rst
+second synthesis             ddf_top  synthesis                                                     3554.4        synthesis_first.rst
+top placement, RTL fix       ddf_top  detailed placement -0.05   -0.05                              4369.8        ddf_top_place_rtl_fix.rst
+bank clock tree              ddf_bank clock tree         0.0     0          10.1                    533.4         ddf_bank_route_congestion.rst
+bank global route, first     ddf_bank global route                                148               559.5         ddf_bank_route_congestion.rst
+bank global route            ddf_bank global route                                17                533.4         ddf_bank_route_congestion.rst
+sig clock tree               ddf_sig  clock tree         0.0     0          9.5                     2366.2        ddf_sig_route.rst
+sig global route             ddf_sig  global route       -4.2    -7.1       -34   0                 2366.2        ddf_sig_route.rst
+top placement, hooks kept    ddf_top  detailed placement -23.8   -232.8                             4386.8        ddf_top_place_rtl_fix.rst
+bank routed, first           ddf_bank detailed route     0.0     0          -8.7  0        DRT-0255               partitions_route.rst
+bank routed, band 4.2 um     ddf_bank detailed route     0.0     0          -8.7  0        0                      partitions_route.rst
+bank ECO on routed db        ddf_bank detailed route                                       505 open               partitions_route.rst
+bank final, hold margin 20   ddf_bank GDS                0.0     0          -8.5  0        0                      partitions_route.rst
+bank sign-off, full          ddf_bank signoff OPEN       -15.5   -15.5      +10.1 0        0        527.8         partitions_route.rst
+sig fresh route, 30 rounds   ddf_sig  global route                                164                             partitions_route.rst
+============================ ======== ================== ======= ========== ===== ======== ======== ============= ===============================
