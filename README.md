@@ -2,54 +2,69 @@
 
 Banksia-DDF is the duplicate-packet filter of one 400G pipe of a 3.2 Tb/s visibility packet broker. It takes a 512-bit header window every two cycles of a 1.19 GHz clock, masks it with one of 64 profiles, hashes it to a 48-bit signature and looks the signature up in a four-way cuckoo table of 4,096 entries with a 16-entry stash. Each packet gets one 32-bit verdict word that says whether the signature was seen within the age limit and whether it is now recorded. The block is built in ASAP7 with our own Yosys and OpenROAD flow, as a top level with one signature partition (`ddf_sig`) and four bank partitions (`ddf_bank`), and 18 SRAM macros.
 
-![Placed top level](runs/ddf_top_place.png)
+![Routed bank partition](runs/ddf_bank_route.png)
 
-The picture is the placed top (signature partition on the west, the four banks round the channel crossing) from the placement run in `runs/ddf_top_place.rst`.
+The picture is the routed bank partition (four table macros along the north edge, the forwarding and compare logic in the two pin channels and the band below them) from the run in `runs/partitions_route.rst`. The placed top is in `runs/ddf_top_place.png`.
 
 ## Targets and results
 
-Figures are from commit 94170f9 (RTL of 9219183) unless a row says otherwise; the partitions' placements are those of commit 532f14e, whose partition RTL is unchanged since. Timing is setup slack at SS 0.63 V 100 C with 5% OCV and 25 ps uncertainty, after placement on ideal clocks. The SRAM views are typical only and the top reads its partitions from placed-state views, so every timing figure is an estimate.
+The bank partition has been routed to GDS and run through `signoff` in full. Its layout comes from the flow as committed at 0b5abd3, and its sign-off run is recorded in `runs/signoff.csv` (commit dd40f5b); both use the RTL of 52bf0b5. The signature partition was still in detailed routing when these figures were taken, and the top was placed (RTL of 52bf0b5, partition views from the partitions' clock-tree databases) with its clock tree being built. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
+
+Bank partition (`ddf_bank`), full sign-off run: SIGNOFF OPEN, 24 checks passed, 3 open.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, `ddf_bank` | 840 ps, WNS at least -42 ps at placement | +65.3 ps | bank placement, `runs/README.rst` |
-| core clock at SS, `ddf_sig` | 840 ps, WNS at least -42 ps at placement | +17.2 ps | sig placement, `runs/ddf_sig_place_crash.rst` |
-| core clock at SS, `ddf_top` | 840 ps, WNS at least -42 ps at placement | -23.8 ps | top placement with the hook buffers kept, `runs/ddf_top_place_rtl_fix.rst` |
+| setup at SS, func | 0 ps | -15.5 ps (one path, entry to `rsp_live`) | sign-off run |
+| setup at TT / FF, func | 0 ps | +183.6 / +239.0 ps | sign-off run |
+| hold at FF / TT / SS | 0 ps | +10.1 / +22.5 / +42.7 ps | sign-off run |
+| clock-pin slew at TT | 60 ps | 23.0 ps | sign-off run |
+| port registers' clock | within 5% of the period or 30 ps | port skew 20.5 ps; skew over all flops 58.3 ps | sign-off run |
+| DRC, LVS | clean | 0 violations, LVS clean | sign-off run |
+| static IR drop | 0.5% in a partition | 0.37% (2.6 mV) | sign-off run |
+| power | none stated | 22.4 mW, of which macros 19.4 mW | sign-off run, top workload |
+| electrical | Liberty and SDC limits | fails: scan_en unbuffered (up to 8.8 ns of slew), no buffer at scan_out | sign-off run; flow fixed at 1c9e035, layout not rebuilt |
+| gate-level simulation | every run passes | fails from random starts on assertions in other units' RTL | sign-off run |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 14 of 20 (with the bank's own bench) | sign-off run |
+| utilization | 52% | 45.9% placed | placement, `utilization_ddf_bank` in `signoff/pending` |
+| cells | none stated | 2,464 synthesized, 3,268 placed | sign-off run |
+
+Whole design:
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock at SS | 840 ps | bank -15.5 ps routed (above); signature +17.2 ps placed and 0.0 ps after its tree and global-route repair; top -8.9 ps placed | `runs/partitions_route.rst`, top placement log |
 | throughput | at least 500 packets per 1,000 cycles | 500.1 | bench `+test=workload` at 89.5% occupancy |
-| lost inserts at 90% occupancy | none stated; the plan expected none | 300 per million in the bench (seed 1); 0 in the reference model at `SLOTS` = 4 | bench `+test=workload`; `doc/model.rst` |
-| utilization, `ddf_bank` / `ddf_sig` | 52% / 46% | 48.8% / 41.4% at placement, before the clock tree and hold buffers | placement runs |
-| top channels | at most 12 um | met | `scripts/check_floorplan.py` on the placed top |
-| SLVT share | at most 25% of cells | 3.4% bank, 2.3% sig, 3.5% top | placement runs |
-| spares | 2.5% of cell area, within 20 um of any site | 2.86%, 2.77%, 2.76%; farthest row 8.8 um | placement runs |
-| static IR drop | 2.5% per rail (2.0% top, 0.5% per partition) | not run yet | |
-| hold at FF | no violation | +10.1 ps bank, +9.5 ps signature after their clock trees; the top not reached | `runs/ddf_bank_route_congestion.rst`, `runs/ddf_sig_route.rst` |
-| clock-pin slew at TT | at most 60 ps | 73 ps bank, 42 ps signature after their clock trees | same runs |
-| routing, DRC, LVS | clean | not reached | |
-| cells (synthesized) | planned 116,000 in all | 44,666: `ddf_sig` 12,967, `ddf_bank` 2,464 each, top 21,843 | `runs/synthesis_first.rst` |
+| lost inserts at 90% occupancy | none stated | 3.9 per million in four long RTL runs; 0 in the bench's workload; model 0 (revision A), about 16 (revision B) | `doc/model.rst`, Lost inserts in the RTL against the model |
+| line and branch coverage | 90% | top 99.8% and 99.7%, both partitions 100%, no exclusions | `signoff run --only coverage` at each level |
+| mutants | 26 of 30 and 14 of 20 | top 27 and 18, bank 29 and 14, signature passes | `signoff run --only mutants` |
+| top channels | at most 12 um | 11.6 um widest | placed top |
+| SLVT share | at most 25% of cells | 3.4% bank, 2.3% signature, 3.5% top at placement | placement runs |
+| spares | 2.5% of cell area, within 20 um | 2.8 to 2.9%, farthest 9 um | placement runs |
+| static IR drop | 2.5% (2.0% top, 0.5% per partition) | bank 0.37%; signature and top not measured | |
+| cells (synthesized) | planned 116,000 | 46,052: `ddf_sig` 12,967, `ddf_bank` 2,464 each, top 23,229 | synthesis |
 | slots per bucket | 3 to 5 | 4 (18 SRAMs) | `runs/synthesis_first.rst` |
 
 ## Status
 
-The design is not signed off. Every level has been taken through placement, and both partitions through clock tree synthesis and global routing. Detailed routing, GDS and a full `signoff` run are not reached yet.
+The design is not signed off, and the RTL is not frozen. The bank partition is routed to GDS, and its full `signoff` run is OPEN with three open items. The signature partition, the top's clock tree and routing, and the top's GDS and full run are not finished.
 
 Closed:
-- RTL of every unit, at full size, lint clean.
-- Specification, interface note, design-review table, integration notes and the reference model with its occupancy figures.
-- Self-checking top-level testbench, twelve runs (about 13 s together), all passing on the RTL; `signoff run --only lock,design,bench` passes at every level.
-- Constraints for both modes at every level; `signoff run --early` passes on every level.
-- Physical flow through placement at every level, with scan chains stitched by location, spares and the floorplan and scan target check.
-- Revision B's three kept nets (drop, status read strobe, chain limit) are checked with their function on the top's netlist by `make check-hooks`, in CI, which fails on a netlist synthesized without keep. Placement keeps them with dont_touch.
-- A four-state reset check (Icarus) on the synthesized netlists, in CI.
+- RTL of every unit at full size, lint clean. The stash has a second write port, so a new stash entry no longer cancels a kick write. This took the lost inserts at 90% from 686 to 3.9 per million (`doc/model.rst`), and its design review is rows T1 to T3 of `doc/design_review.rst`.
+- Specification, interface note, design review, integration notes and the reference model.
+- Self-checking top-level testbench (twelve runs) and a bench at the bank's own ports (four runs). Coverage and the mutation checks pass at every level and run in CI. The bank's mutation figure rests on its own bench, which is an extra bench and does not count at a release. The top's bench alone catches 22 of 30 and 10 of 20 there.
+- Constraints for both modes, and `signoff run --early` at every level.
+- Physical flow through placement at every level, and for the partitions through the clock tree, global and detailed routing, fill and GDS. Every stage reruns when the content of its inputs changes. `make signoff`, `make handoff` and `make flat-timing` are written (`flow/signoff.mk`), with failing cases for their checks in CI. Only the bank's sign-off run has been made with them.
+- Four-state reset check and the revision B kept-net check, in CI.
 
-Open (each with its figure in `signoff/pending` where `signoff` judges it):
-- Detailed routing, fill, GDS, hand-off views and a full `signoff` run at every level; IR drop, DRC and LVS are therefore not measured. The bank's global route overflows by 17 in the band where its signal pins enter, which needs a floorplan change (`runs/ddf_bank_route_congestion.rst`); the signature partition routes globally with no overflow but its incremental route after repair did not finish (`runs/ddf_sig_route.rst`). The bank's clock tree reads 73 ps of clock-pin slew at TT against the limit of 60 ps. The top has no clock tree yet.
+Open (each with its figure in `signoff/pending`, where the project's own checks list theirs under keys without a colon):
+- Bank: one setup path misses by 15.5 ps at SS. scan_en is unbuffered and scan_out has no port buffer (the flow is fixed, the layout not rebuilt). Gate-level runs fail because the other units' RTL assertions fire from a random start before a reset has acted. A guard for those assertions was written and linted, but it changes every level's synthesized netlist, so it waits for the next layout run. Placed utilization is 45.9% against 52%.
+- Signature partition: detailed routing had not converged when these figures were taken (733 violations in its ninth pass). No GDS or sign-off run.
+- Top: placed with the new RTL (WNS -8.9 ps at SS) on views from the partitions' clock-tree databases. Its clock tree, routing, GDS, IR drop and full run are not done, and neither is flat timing.
+- The bank's tree has 198 ps of insertion at SS once extracted against 250 ps on placement estimates, which a top tree built to the estimate will see as skew.
+- The scan shift simulation has not been run on the routed netlists.
 - Revision B is not started.
-- Mutation check: the top catches 25 of 30 (26 needed) and the bank 22 of 30 and 10 of 20 in control logic (26 and 14 needed); the remaining survivors change nothing at the top's ports, and a bench at the bank's own ports is the next step. The signature partition passes. Both misses are in `signoff/pending`.
-- Coverage is measured (it passes at the top) but is not yet in CI, which takes it from RTL freeze on.
-- The RTL loses 300 inserts per million at 89.5% occupancy in the bench's workload, where the reference model at the same `SLOTS` loses none. Drops are legal only when the stash holds 16 entries, so the bench accepts them; the difference between the engine and the model is not yet explained.
-- Flat timing of the whole hierarchy is not written yet. The scan shift simulation (`make scan-shift`) passes on the placed netlists of the earlier top placement but is not in CI, because it needs every level placed and takes about 11 minutes.
-- Weaknesses found by reasoning and by the bench authors: the scrubber's 2^13-tick deadline rests on chain 0's write slot and is not proved against every traffic sequence; RTL assertions can fire from a random start before a reset in RTL-level mutant runs; no directed case places a scrub or kick read exactly two cycles before a probe's write (finding R5 is covered by the RTL's structure and statistically); the bench reads the drop level only as a bound, since the stash level is not visible at the ports.
-- The locked `cells` figures are twice the requirements' estimates, which loosens the size check (`signoff/pending`, `size_limits`).
+- Weaknesses: the scrubber's deadline is not proved against every traffic sequence. No directed case places a scrub or kick read exactly two cycles before a probe's write. The specification does not state when a chain takes and releases its stash claim, and no assertion holds that an entry is claimed by at most one chain. A configuration slot read ends a kick chain instead of repeating its step (rare, not measured). STASH_INS is checked only by an assertion.
+- The locked `cells` figures are twice the requirements' estimates (`size_limits` in `signoff/pending`).
 
 ## Building and testing
 
@@ -59,7 +74,7 @@ The test command is
 
     bash .ci/run
 
-which runs `make ci`: RTL lint, the testbench and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the floorplan check's failing case, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `14 passed, 0 failed` (commit 6601420, about 20 minutes).
+which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict and hand-off checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. The last run from a fresh clone with an empty HOME ended `14 passed, 0 failed` (commit 6601420, about 20 minutes); the steps added since have each been run alone, not in a fresh-clone run.
 
 Other targets:
 
@@ -68,7 +83,10 @@ Other targets:
 | `make synth` | synthesizes every level into `build/<level>/1_synth.v` |
 | `make place` | floorplan, power grid, scan and placement at every level |
 | `make views` | the partitions' abstracts and timing views, one corner a session |
-| `make cts`, `make route` | clock trees and routing of the partitions (routing stops on overflow or missed timing) |
+| `make cts`, `make global`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, fill and GDS of every level (a stage stops on overflow, router violations or timing too far off) |
+| `make signoff` | every level to GDS, `signoff run` in full on the bank, the signature partition and the top (`RECORD=1` records the runs), then flat timing and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level into `build/handoff/` |
+| `make flat-timing`, `make check-targets` | flat timing of the whole hierarchy in `sta`, and the targets that `signoff` does not measure |
 | `make scan-shift`, `make check-hooks` | the scan shift simulation and the revision B kept-net check |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make bench` | the testbench under `signoff` |
@@ -90,5 +108,5 @@ A stage reruns only when the content of its inputs changes. `build/` may be a li
 | `designs/` | the design descriptions that `signoff` reads |
 | `doc/` | specification, interface, integration notes, design review, reference model |
 | `runs/` | the runs table, run records and the layout picture |
-| `scripts/` | CI steps and the floorplan check |
+| `scripts/` | CI steps, the floorplan and target checks, flat timing, scan shift and kept-net checks |
 | `tests/cases/` | inputs that the project's own checks are tested with |
