@@ -74,7 +74,7 @@ The test command is
 
     bash .ci/run
 
-which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict and hand-off checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. The last run from a fresh clone with an empty HOME ended `14 passed, 0 failed` (commit 6601420, about 20 minutes); the steps added since have each been run alone, not in a fresh-clone run.
+which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict and hand-off checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` (commit 52f888c, about 17 minutes).
 
 Other targets:
 
