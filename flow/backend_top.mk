@@ -1,0 +1,58 @@
+# TOP CLOCK TREE, ROUTING AND FINAL DATABASE
+# The partitions' timing views join the kit's Liberty of their corner,
+# which every stage from the clock tree on reads corner by corner.
+.PHONY: final-ddf_top
+
+partition_libs = $(foreach level,$(PARTITIONS),build/$(level)/views/$(level)_$(1).lib)
+top_backend_env = $(call pnr_env,ddf_top) \
+	$(foreach corner,$(VIEW_CORNERS),$(corner)_PLAIN_LIBS='$($(corner)_PLAIN_LIBS) $(call partition_libs,$(corner))')
+
+cts: build/ddf_top/5_cts.odb
+global: build/ddf_top/6_global.odb
+route: build/ddf_top/6_route.odb
+final: build/ddf_top/6_final.odb
+gds: build/ddf_top/6_final.gds
+
+build/ddf_top/5_cts.hash: FORCE build/ddf_top/4_place.hash flow/cts_top.tcl $(BACKEND_COMMON) constraints/ddf_top.func.sdc \
+		$(foreach corner,$(VIEW_CORNERS),$(call partition_libs,$(corner)))
+	$(write_stamp)
+
+build/ddf_top/5_cts.odb: build/ddf_top/5_cts.hash build/ddf_top/4_place.odb | $(TT_PLAIN_LIBS) $(FF_PLAIN_LIBS)
+	$(top_backend_env) $(call openroad_run,ddf_top,5_cts) flow/cts_top.tcl
+
+build/ddf_top/6_global.hash: FORCE build/ddf_top/5_cts.hash flow/global_route.tcl flow/routing_layers.tcl $(BACKEND_COMMON)
+	$(write_stamp)
+
+build/ddf_top/6_global.odb: build/ddf_top/6_global.hash build/ddf_top/5_cts.odb
+	$(top_backend_env) $(call openroad_run,ddf_top,6_global) flow/global_route.tcl
+
+build/ddf_top/6_route.hash: FORCE build/ddf_top/6_global.hash flow/route.tcl flow/routing_layers.tcl $(BACKEND_COMMON)
+	$(write_stamp)
+
+build/ddf_top/6_route.odb: build/ddf_top/6_route.hash build/ddf_top/6_global.odb
+	$(top_backend_env) $(call openroad_run,ddf_top,6_route) flow/route.tcl
+
+build/ddf_top/6_final.hash: FORCE build/ddf_top/6_route.hash flow/final.tcl $(BACKEND_COMMON)
+	$(write_stamp)
+
+build/ddf_top/6_final.odb: build/ddf_top/6_final.hash build/ddf_top/6_route.odb
+	$(top_backend_env) $(call openroad_run,ddf_top,6_final) flow/final.tcl
+
+build/ddf_top/6_final.def build/ddf_top/6_final.v: build/ddf_top/6_final.odb
+
+# GDS
+# The partitions' own GDS go in whole, each under its cell, and every kit
+# cell stays an instance of its own layout. KLayout reads LEF paths
+# relative to the DEF's folder, so every path is given absolute.
+PARTITION_GDS = $(foreach level,$(PARTITIONS),build/$(level)/6_final.gds)
+TOP_GDS_LEFS = $(GDS_LEFS) $(abspath $(PARTITION_LEFS))
+
+build/ddf_top/6_gds.hash: FORCE build/ddf_top/6_final.hash flow/gds.py $(foreach level,$(PARTITIONS),build/$(level)/6_gds.hash)
+	$(write_stamp)
+
+build/ddf_top/6_final.gds: build/ddf_top/6_gds.hash build/ddf_top/6_final.odb $(PARTITION_GDS)
+	set -o pipefail; $(KLAYOUT) -zz -r flow/gds.py -rd def_file=build/ddf_top/6_final.def -rd gds_file=$@ -rd top=ddf_top \
+		-rd lef_files="$(TOP_GDS_LEFS)" -rd gds_files="$(CELL_GDS) $(abspath $(PARTITION_GDS))" \
+		-rd layer_map=$(PLATFORM_DIR)/KLayout/asap7.lyt 2>&1 | tee build/ddf_top/logs/6_gds.log
+
+final-ddf_top: build/ddf_top/6_final.gds

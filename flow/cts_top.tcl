@@ -1,0 +1,374 @@
+read_db $::env(BUILD_DIR)/4_place.odb
+source flow/backend_setup.tcl
+read_constraints $::env(SDC)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+
+# insert_buffer appends a number to the names that it is given, so every
+# new buffer is found through the pins that it drives.
+proc pin_name {iterm} {
+  return [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+}
+
+proc mark_clock {iterm} {
+  set net [$iterm getNet]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc centre {iterms} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+proc input_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# location in um, 2 um out from the partition edge that holds the pin
+proc beside_pin {iterm} {
+  set box [$iterm getBBox]
+  set outline [[$iterm getInst] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set edges [list \
+    [list [expr {abs([$box xMin] - [$outline xMin])}] -2.0 0.0] \
+    [list [expr {abs([$box xMax] - [$outline xMax])}] 2.0 0.0] \
+    [list [expr {abs([$box yMin] - [$outline yMin])}] 0.0 -2.0] \
+    [list [expr {abs([$box yMax] - [$outline yMax])}] 0.0 2.0]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] gap step_x step_y
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + $step_x}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + $step_y}]]
+}
+
+proc clock_flop_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[string match "SDFH*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins property} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin $property]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# PARTITION CLOCK PINS
+# The tree builder would balance the partitions as plain sinks. Their pins
+# are taken off here and get a branch of their own once the register tree
+# is built.
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend partition_pins $pin
+    $pin disconnect
+  }
+}
+
+# CLOCK GATE COPIES
+# The registers behind one gate can lie far apart (a stash entry spans the
+# north channel end to end). The builder then gives the gate a tree four
+# levels deep and clocks the gate over 200 ps ahead of the registers that
+# launch its enable, which missed by up to 305 ps. The gate is copied for
+# every 40 um square that holds its registers, and each copy stands at the
+# centre of its own registers.
+set gate_square [expr {round(40.0 * $dbu)}]
+set gate_copies 0
+foreach gate [$block getInsts] {
+  set master [$gate getMaster]
+  if {![string match "ICG*" [$master getName]]} {
+    continue
+  }
+  set squares {}
+  foreach iterm [input_pins [[$gate findITerm GCLK] getNet]] {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend squares [list [expr {$x / $gate_square}] [expr {$y / $gate_square}]] $iterm
+  }
+  set first 1
+  foreach sinks [dict values $squares] {
+    lassign [centre $sinks] x y
+    if {$first} {
+      $gate setLocation $x $y
+      set first 0
+      continue
+    }
+    set copy [odb::dbInst_create $block $master [$gate getName]_copy_$gate_copies]
+    foreach name {CLK ENA SE} {
+      [$copy findITerm $name] connect [[$gate findITerm $name] getNet]
+    }
+    set net [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_copy_$gate_copies]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+}
+puts "clock gate copies: $gate_copies"
+
+# The enables now reach several copies across the die, so their nets are
+# buffered before the tree is built.
+global_connect
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# REGISTER TREES
+# Both clocks get a tree of their own, with the partitions' settings.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 20 \
+  -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# The builder moves branch points off the partitions, and a branch then
+# drove leaf buffers 50 um away with 150 ps of slew. Clock wires are
+# broken every 60 um, which brought every clock pin under 60 ps at TT.
+repair_clock_nets -max_wire_length 60
+
+# ROOT BUFFER
+set root_term [$block findBTerm clk]
+set root_box [$root_term getBBox]
+set root_location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
+insert_buffer -net [[$root_term getNet] getName] -buffer_cell BUFx12_ASAP7_75t_L -location $root_location \
+  -buffer_name clock_root -net_name clock_root
+set root_buffer [[lindex [[$root_term getNet] getITerms] 0] getInst]
+set root_net [mark_clock [$root_buffer findITerm Y]]
+
+# PARTITION BRANCH
+# One buffer at the crossing of the central channels drives a tap buffer in
+# the channel beside each partition's clock pin.
+set bank_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == "ddf_bank"} {
+    set box [$inst getBBox]
+    lappend bank_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set crossing_x [expr {([tcl::mathfunc::min {*}[lmap box $bank_boxes {lindex $box 0}]] \
+  + [tcl::mathfunc::max {*}[lmap box $bank_boxes {lindex $box 2}]]) / 2.0 / $dbu}]
+set crossing_y [expr {([tcl::mathfunc::min {*}[lmap box $bank_boxes {lindex $box 1}]] \
+  + [tcl::mathfunc::max {*}[lmap box $bank_boxes {lindex $box 3}]]) / 2.0 / $dbu}]
+
+foreach pin $partition_pins {
+  $pin connect $root_net
+}
+insert_buffer -net [$root_net getName] -load_pins [get_pins [lmap pin $partition_pins {pin_name $pin}]] \
+  -buffer_cell BUFx12_ASAP7_75t_L -location [list $crossing_x $crossing_y] -buffer_name partition_clock \
+  -net_name partition_clock
+set trunk_net [mark_clock [lindex $partition_pins 0]]
+set trunk_buffer [[$trunk_net getFirstOutput] getInst]
+
+foreach pin $partition_pins {
+  set name [[$pin getInst] getName]
+  insert_buffer -load_pins [get_pins [pin_name $pin]] -buffer_cell BUFx8_ASAP7_75t_L \
+    -location [beside_pin $pin] -buffer_name ${name}_clock_tap -net_name ${name}_clock_tap
+  mark_clock $pin
+}
+estimate_parasitics -placement
+
+# INSERTION AT THE TOP'S FLOPS
+# The top's registers must see the clock each partition's insertion delay
+# later than that partition's pin, so the register branch is padded until
+# its mean arrival covers the latest partition pin plus its delay.
+proc lead_of {pin} {
+  return [dict get $::partition_insertion [[[$pin getInst] getMaster] getName]]
+}
+
+proc pin_arrival {pin property} {
+  return [get_property [get_pins [pin_name $pin]] $property]
+}
+
+set flop_pins [clock_flop_pins]
+set required 0.0
+foreach pin $partition_pins {
+  set required [expr {max($required, [pin_arrival $pin arrival_max_rise] + [lead_of $pin])}]
+}
+set padding 0
+while {[mean_arrival $flop_pins arrival_max_rise] < $required} {
+  set loads {}
+  foreach iterm [input_pins $root_net] {
+    if {[$iterm getInst] != $trunk_buffer} {
+      lappend loads [pin_name $iterm]
+    }
+  }
+  insert_buffer -net [$root_net getName] -load_pins [get_pins $loads] -buffer_cell BUFx12_ASAP7_75t_L \
+    -location $root_location -buffer_name register_clock_padding -net_name register_clock_padding
+  incr padding
+  estimate_parasitics -placement
+}
+set flop_insertion [mean_arrival $flop_pins arrival_max_rise]
+puts [format "register tree at SS: mean insertion %.1f ps against %.1f ps, %d padding buffers" \
+  $flop_insertion $required $padding]
+
+# PARTITION TAPS
+# Each pin is then delayed beside its tap until it leads the flops by its
+# partition's insertion. A delay buffer there adds about 25 ps at SS, so a
+# buffer goes in only while it brings the lead nearer, and the lead must
+# end within 15 ps.
+set lead_tolerance 15
+foreach pin $partition_pins {
+  set name [[$pin getInst] getName]
+  set step 0
+  set step_delay [expr {2.0 * $lead_tolerance}]
+  set excess [expr {$flop_insertion - [pin_arrival $pin arrival_max_rise] - [lead_of $pin]}]
+  while {$excess > $step_delay / 2.0} {
+    insert_buffer -load_pins [get_pins [pin_name $pin]] -buffer_cell BUFx4_ASAP7_75t_L \
+      -location [beside_pin $pin] -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    mark_clock $pin
+    incr step
+    estimate_parasitics -placement
+    set previous $excess
+    set excess [expr {$flop_insertion - [pin_arrival $pin arrival_max_rise] - [lead_of $pin]}]
+    set step_delay [expr {$previous - $excess}]
+  }
+  set lead [expr {$flop_insertion - [pin_arrival $pin arrival_max_rise]}]
+  puts [format "partition clock at SS: %s leads the flops by %.1f ps against %d ps, %d delay buffers" \
+    $name $lead [lead_of $pin] $step]
+  if {abs($excess) > $lead_tolerance} {
+    error [format "%s leads the flops by %.1f ps against %d ps" $name $lead [lead_of $pin]]
+  }
+}
+
+# PARTITION OUTPUTS AT PORTS
+# The partitions' last scan flops drive the top's scan ports over channel
+# wires of up to 150 um. Neither end has a slew limit, so repair leaves
+# such a net as it is, and the weak drive inside the partition missed the
+# port budget by 63 ps. A buffer beside each partition pin drives the wire.
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[llength [$net getBTerms]] == 0 || $driver == "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -location [beside_pin $driver] \
+    -buffer_name partition_output -net_name partition_output
+}
+
+# LEGALIZATION OF THE TREE
+# Tree and wire buffers can stand over a partition, up to 45 um from the
+# nearest channel, so the placer may move cells further than its default
+# 27 um. With that default the final legalization failed on five flops.
+detailed_placement -max_displacement {2000 400}
+
+# PORT BUDGETS ON THE BUILT TREE
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+
+# USEFUL SKEW
+# The tree leaves gated and free branches up to 150 ps apart at SS, and a
+# register clocked early can miss setup on a path that met with ideal
+# clocks (the engine's candidate index: +34 ps ideal, -33 ps on the tree).
+# A leaf net whose registers capture failing paths, while the paths that
+# they launch have slack to spare, is delayed by one buffer of its
+# driver's size. Hold repair follows.
+for {set pass 0} {$pass < 3} {incr pass} {
+  set captures {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+    set pin [$path_end pin]
+    set cell [get_cells -of_objects $pin]
+    if {![string match "SDFH*" [get_property $cell ref_name]]} {
+      continue
+    }
+    set leaf [[[sta::sta_to_db_pin [get_pins [get_full_name $cell]/CLK]] getNet] getName]
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {![dict exists $captures $leaf] || $slack < [dict get $captures $leaf]} {
+      dict set captures $leaf $slack
+    }
+  }
+  set delayed 0
+  dict for {name capture} $captures {
+    set net [$block findNet $name]
+    set launch 1e9
+    foreach iterm [input_pins $net] {
+      set cell [get_full_name [get_cells -of_objects [get_pins [pin_name $iterm]]]]
+      if {[llength [get_pins -quiet $cell/QN]] > 0} {
+        set launch [expr {min($launch, [get_property [get_pins $cell/QN] slack_max])}]
+      }
+    }
+    if {$launch < 20.0 - $capture} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    set load [lindex [input_pins $net] 0]
+    lassign [$driver getLocation] x y
+    insert_buffer -net $name -buffer_cell [expr {[string match "BUF*" $master] ? $master : "BUFx8_ASAP7_75t_L"}] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name useful_skew -net_name useful_skew
+    mark_clock $load
+    incr delayed
+  }
+  estimate_parasitics -placement
+  puts [format "useful skew, pass %d: %d of %d leaf nets delayed, setup WNS %.1f ps, TNS %.1f ps" \
+    $pass $delayed [dict size $captures] [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+  if {$delayed == 0} {
+    break
+  }
+}
+
+# TIMING REPAIR
+# As in the partitions: setup at SS without SLVT first, hold at every
+# loaded corner with 10 ps in hand for the flat run.
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+repair_timing -setup -repair_tns 100
+unset_dont_use $slvt_cells
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -repair_tns 100
+}
+# Most hold misses are scan hops between flops on different leaves (3,200
+# of 3,450 endpoints), so the kit's delay cells are freed for hold, as in
+# the bank.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+
+# LEGALIZATION
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+write_db $build_dir/5_cts.odb
+
+# REPORT
+report_stage "after clock tree synthesis"
+set flop_pins [clock_flop_pins]
+foreach {corner property} {SS arrival_max_rise FF arrival_min_rise} {
+  set arrivals [lsort -real [lmap pin $flop_pins {get_property $pin $property}]]
+  set flops [mean_arrival $flop_pins $property]
+  puts [format "clk registers at %s: insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps over %d flops" \
+    $corner [lindex $arrivals 0] [lindex $arrivals end] $flops [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] \
+    [llength $arrivals]]
+  foreach pin $partition_pins {
+    set arrival [pin_arrival $pin $property]
+    puts [format "partition clock at %s: %s pin at %.1f ps, flops at %.1f ps, %.1f ps ahead" \
+      $corner [[$pin getInst] getName] $arrival $flops [expr {$flops - $arrival}]]
+  }
+}
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+  > $build_dir/logs/5_cts_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+  >> $build_dir/logs/5_cts_paths.rpt

@@ -8,7 +8,7 @@ The picture is the routed bank partition (four table macros along the north edge
 
 ## Targets and results
 
-The bank partition has been routed to GDS and run through `signoff` in full. Its layout comes from the flow as committed at 0b5abd3, and its sign-off run is recorded in `runs/signoff.csv` (commit dd40f5b); both use the RTL of 52bf0b5. The signature partition was still in detailed routing when these figures were taken, and the top was placed (RTL of 52bf0b5, partition views from the partitions' clock-tree databases) with its clock tree being built. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
+The bank partition has been routed to GDS and run through `signoff` in full. Its layout comes from the flow as committed at 0b5abd3, and its sign-off run is recorded in `runs/signoff.csv` (commit dd40f5b); both use the RTL of 52bf0b5. The signature partition was still in detailed routing when these figures were taken (layout flow of 0b5abd3), and the top was placed (RTL of 52bf0b5, partition views from the partitions' clock-tree databases) with its clock tree being built. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
 
 Bank partition (`ddf_bank`), full sign-off run: SIGNOFF OPEN, 24 checks passed, 3 open.
 
@@ -58,8 +58,8 @@ Closed:
 
 Open (each with its figure in `signoff/pending`, where the project's own checks list theirs under keys without a colon):
 - Bank: one setup path misses by 15.5 ps at SS. scan_en is unbuffered and scan_out has no port buffer (the flow is fixed, the layout not rebuilt). Gate-level runs fail because the other units' RTL assertions fire from a random start before a reset has acted. A guard for those assertions was written and linted, but it changes every level's synthesized netlist, so it waits for the next layout run. Placed utilization is 45.9% against 52%.
-- Signature partition: detailed routing had not converged when these figures were taken (733 violations in its ninth pass). No GDS or sign-off run.
-- Top: placed with the new RTL (WNS -8.9 ps at SS) on views from the partitions' clock-tree databases. Its clock tree, routing, GDS, IR drop and full run are not done, and neither is flat timing.
+- Signature partition: detailed routing had not converged when these figures were taken (177 violations in its thirteenth pass, at 10:10 on the day of the run). No GDS or sign-off run.
+- Top: placed with the new RTL (WNS -8.9 ps at SS) on views from the partitions' clock-tree databases. Its clock-tree script (`flow/cts_top.tcl`, with `flow/backend_top.mk` and a routing-rule check in `flow/final.tcl`) is still being developed; its last complete run read 415 ps of skew and 148 ps of clock-pin slew. Its routing, GDS, IR drop and full run are not done, and neither is flat timing.
 - The bank's tree has 198 ps of insertion at SS once extracted against 250 ps on placement estimates, which a top tree built to the estimate will see as skew.
 - The scan shift simulation has not been run on the routed netlists.
 - Revision B is not started.
