@@ -23,8 +23,12 @@ set grid_x 0.432
 set grid_y 2.16
 # With 6 um edge channels the top placed at 66%, and after 800 hold
 # buffers the legalizer spread the south channel's cells over 90 um, which
-# cost 450 ps of setup. The edge channels are 8.64 um.
-set edge_channel [expr {floor(9.0 / $grid_x) * $grid_x}]
+# cost 450 ps of setup. At 8.64 um (6.48 um north of the banks) the global
+# route filled M4 and M6 along the north and south channels and M3 in the
+# channel east of the signature partition, and sent nets around the die:
+# a 47 um clock net took 400 um of route. The edge channels are 10.8 um,
+# a multiple of both grids.
+set edge_channel 10.8
 set inner_channel [expr {floor(12.0 / $grid_x) * $grid_x}]
 # Each position is rounded up onto the grid from one step short of the
 # channel, so no channel grows past its width.
