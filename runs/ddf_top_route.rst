@@ -53,3 +53,33 @@ clock-pin slew at TT, worst pin         551.4 ps        258.8 ps
 ======================================= =============== ===================
 
 On the placement estimates after the tree the same database read -31.6 ps of setup and 66.2 ps of clock-pin slew. The worst slew first sat at the input of a wire buffer (``wire5890``) that one register-tree buffer in the channel beside the signature partition drives from 27 um below and 14 um to the east, across the partition's north-east corner, and after repair at the input of the engine's plan clock gate. Clock nets route on M5 to M7 only, and over the partitions M5 and M6 are blocked, so their routed length and layers in the channels are the first thing to read in the next run. That database was not kept in the flow, and no detailed route of the top was started.
+
+Routes around the die
+---------------------
+
+On that global route we read the guides of the worst nets. The clock net from ``clkbuf_3_2_0_clk`` (95.4, 84.5) to ``wire5888`` (77.0, 112.9) spans 47 um, but its route ran west along the north channel, down the west channel, east along the south channel and up the channel beside the signature partition, about 400 um in all. Its wire then read 66 fF and 175 ps, and the worst setup path had two such nets (571 ps and 632 ps of wire delay on a 13-load broadcast into the stash and on one AND-OR output). The router had removed overflow by sending nets around the die, not by crossing the full channels.
+
+Counting guides across cuts of the channels showed where the tracks ran out:
+
+=================================================== ============== =====================
+cut                                                  guides         tracks in the channel
+=================================================== ============== =====================
+channel east of the signature partition, y = 30 um   322 on M3      322
+north channel above the banks (6.48 um), M4 / M6     127 / 71       135 / about 76
+south channel (8.64 um), M4 / M6                     159 / 100      180 / about 101
+=================================================== ============== =====================
+
+The north channel was 6.48 um, not 8.64, because the die height is rounded one row short. The edge channels are now 10.8 um (8.64 um north of the banks, 11.34 and 10.8 um above and below the signature partition), all within the 12 um limit, and the die is 298.9 x 125.3 um. The top then placed at 44.9% with WNS -14.2 ps.
+
+======================================= ================ =================
+top, global-route stage                 8.64 um edges    10.8 um edges
+======================================= ================ =================
+setup at SS on the routes               -1,137.1 ps      -298.6 ps
+hold at FF on the routes                -179.1 ps        -92.4 ps
+clock-pin slew at TT on the routes      551.4 ps         316.9 ps
+setup at SS after repair                -404.8 ps        -19.4 ps
+hold at FF after repair                 -28.5 ps         -25.0 ps
+clock-pin slew at TT after repair       258.8 ps         263.2 ps
+======================================= ================ =================
+
+After the tree this run read -1.3 ps of setup and -39.1 ps of hold at FF. Hold repair there stopped with 48 buffers (RSZ-0064), because the scan paths into the engine's victim registers had no setup margin. The clock-pin slew after repair is still over four times the limit of 60 ps at TT, at wire buffers that the tree's 60 um breaks put on the register trunk, and it is open.
