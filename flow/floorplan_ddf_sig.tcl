@@ -68,6 +68,35 @@ foreach entry $macros {orientation x} $placements {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
+# ESCAPE BAND
+# Each macro's 256 read-data pins stand on every M4 track at the foot of
+# the band, and the read multiplexers placed beside them held nearly all
+# of the detailed route's violations through its passes. The band's rows
+# beside both data buses are removed, with their taps, so that stretch
+# carries wires only. Rows stay beside the address, control and clock pins
+# at the top of each macro, for their buffers.
+set band_x0 [expr {round(($edge_margin + $macro_width) * $dbu)}]
+set band_x1 [expr {round(($edge_margin + $core_width - $macro_width) * $dbu)}]
+set band_y0 [expr {round($macro_y * $dbu)}]
+set band_y1 [expr {round(($macro_y + 33.0) * $dbu)}]
+set band_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $band_x0 && [$box xMax] <= $band_x1 && [$box yMin] >= $band_y0 && [$box yMax] <= $band_y1} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] == "CORE_WELLTAP" || [string match "TAPCELL*" [[$inst getMaster] getName]]} {
+        set inst_box [$inst getBBox]
+        if {[$inst_box xMin] >= [$box xMin] && [$inst_box xMax] <= [$box xMax] && [$inst_box yMin] == [$box yMin]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+    }
+    odb::dbRow_destroy $row
+    incr band_rows
+  }
+}
+puts "escape band: $band_rows rows removed"
+
 # PINS
 # Header pins face the parser on the west edge, below the west macro: left
 # free on the whole edge, 86 of them were placed beside the macro, where the

@@ -62,13 +62,8 @@ if {$setup_wns < -20.0 || $hold_wns < -5.0} {
 }
 
 # DETAILED ROUTE
-# The signature partition's passes run on one thread for ten minutes and
-# more each, and it reached one violation only after its 39th pass, at
-# five hours. Its first full pass stops after the 12th, with the
-# violations left listed.
-set end_iteration [dict get {ddf_bank 64 ddf_sig 12 ddf_top 64} $level]
 detailed_route -output_drc $build_dir/logs/6_route_drc.rpt -output_maze $build_dir/logs/6_route_maze.log \
-  -droute_end_iter $end_iteration -verbose 1
+  -droute_end_iter 64 -verbose 1
 set violations 0
 if {[file exists $build_dir/logs/6_route_drc.rpt]} {
   set report [open $build_dir/logs/6_route_drc.rpt]
