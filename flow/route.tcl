@@ -30,8 +30,11 @@ report_stage "global routes over the repaired netlist"
 # LAST REPAIR
 # The fresh routes differ from those the previous stage repaired on, and
 # the bank's hold at FF fell from +10.6 to -14.2 ps. The few nets changed
-# here are routed incrementally.
-if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0 || [sta::worst_slack_scene [sta::find_scene ff] min] < 0} {
+# here are routed incrementally. On the top this repair moved enough cells
+# that the incremental route ended congested (GRT-0116), so the top's
+# first full pass goes on with its fresh routes as they are.
+set gated [dict get {ddf_bank 1 ddf_sig 1 ddf_top 0} $level]
+if {$gated && ([sta::worst_slack_scene [sta::find_scene ss] max] < 0 || [sta::worst_slack_scene [sta::find_scene ff] min] < 0)} {
   global_route -start_incremental
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10
@@ -51,7 +54,6 @@ if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0 || [sta::worst_slack_s
 # misses are listed.
 set setup_wns [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
 set hold_wns [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]
-set gated [dict get {ddf_bank 1 ddf_sig 1 ddf_top 0} $level]
 if {$setup_wns < -20.0 || $hold_wns < -5.0} {
   set message [format "timing on global routes is too far off for detailed routing: setup %.1f ps, hold %.1f ps" \
     $setup_wns $hold_wns]
