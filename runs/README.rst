@@ -39,4 +39,11 @@ top placement, 8.64 um edges ddf_top  detailed placement -1.1    -1.6           
 top tree, useful skew        ddf_top  clock tree         -16.5   -157.7     -31.6                                 ddf_top_route.rst
 top tree, skew held off      ddf_top  clock tree         -31.6   -4,656.3   +9.9                                  ddf_top_route.rst
 top global route             ddf_top  global route                                4046                            ddf_top_route.rst
+top placement, 10.8 um edges ddf_top  detailed placement -14.2   -179.2                                           ddf_top_route.rst
+top tree, 10.8 um edges      ddf_top  clock tree         -1.3    -8.0       -39.1                                 ddf_top_route.rst
+top GR, 10.8 um edges        ddf_top  global route       -19.4   -127.6     -25.0 0                               ddf_top_route.rst
+top fresh GR, route stage    ddf_top  global route       -438.4  -8,637.5   -95.2 0                               ddf_top_route.rst
+top last repair              ddf_top  global route                                GRT-0116                        ddf_top_route.rst
+sig route, 12-pass cap       ddf_sig  detailed route                              0        292                    ddf_sig_escape_band.rst
+sig GR, band rows removed    ddf_sig  global route       0.0     0          +10.1 0                               ddf_sig_escape_band.rst
 ============================ ======== ================== ======= ========== ===== ======== ======== ============= ===============================

@@ -83,3 +83,10 @@ clock-pin slew at TT after repair       258.8 ps         263.2 ps
 ======================================= ================ =================
 
 After the tree this run read -1.3 ps of setup and -39.1 ps of hold at FF. Hold repair there stopped with 48 buffers (RSZ-0064), because the scan paths into the engine's victim registers had no setup margin. The clock-pin slew after repair is still over four times the limit of 60 ps at TT, at wire buffers that the tree's 60 um breaks put on the register trunk, and it is open.
+
+Route stage
+-----------
+
+The route stage routes every net afresh over the repaired netlist. On the top that fresh route (0 overflow after 60 rounds) read -438.4 ps of setup and -95.2 ps of hold at FF, where the previous stage's own routes had been repaired to -19.4 and -25.0 ps, so the two routes of the same netlist differ by over 400 ps. The last repair then inserted buffers and resized cells (hold stopped at -41.3 ps, at ``u_sig/hdr_last``), and the incremental route that followed ended congested (GRT-0116), which stopped the stage.
+
+For this first full pass the top skips the last repair and goes to detailed routing on the fresh routes past the timing gate, with a warning. Its figures after routing are therefore far from closure, and the fix lies in the channels' capacity and in the global route's repeatability, not in repair.
