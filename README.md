@@ -8,7 +8,7 @@ The picture is the routed bank partition (four table macros along the north edge
 
 ## Targets and results
 
-Every level was synthesized from the RTL of 7ea2ece (the assertion guard) and taken through the flow again. The bank partition was routed to GDS with the flow of db3fbe1 and passed a full `signoff` run, recorded in `runs/signoff.csv` (commit caf0bd1). The signature partition was rebuilt with its header pins below the west macro and was still in detailed routing when these figures were taken (5 violations in its 32nd pass at 20:00, flow of f80c938; the later script changes it reads are conditions for other levels). The top was placed, its clock tree built and its global route tried (flow of f1a338b and later, records in `runs/ddf_top_route.rst`); it has no detailed route, GDS or sign-off run. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
+Every level was synthesized from the RTL of 7ea2ece (the assertion guard). The bank partition was routed to GDS with the flow of db3fbe1 and passed a full `signoff` run, recorded in `runs/signoff.csv` (commit caf0bd1); the later flow changes leave its database as it is. The signature partition was rebuilt with no rows in the escape band beside its macros' data buses (27b0935), and its detailed route went from 1,373 violations after the 4th pass to 32 after the 11th (`runs/ddf_sig_escape_band.rst`); its final stage, GDS and sign-off run were not reached when these figures were taken. The top was placed again with 10.8 um edge channels (8fcb5c8) and taken through its tree and global route, and its detailed route was started on the fresh global routes past the timing gate (a59c6b3, `runs/ddf_top_route.rst`); it has no GDS or sign-off run. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
 
 Bank partition (`ddf_bank`), full sign-off run: SIGNOFF PASS, 27 checks passed.
 
@@ -29,12 +29,12 @@ Whole design:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 840 ps | bank +13.4 ps signed off; signature 0.0 ps on global routes after repair (its routed timing is not read yet); top -1.1 ps placed, -31.6 ps after its tree | sign-off run, flow logs |
+| core clock at SS | 840 ps | bank +13.4 ps signed off; signature 0.0 ps on global routes after repair, hold +3.7 ps at FF (its routed timing is not read yet); top -14.2 ps placed, -1.3 ps after its tree, -19.4 ps on its global routes after repair and -438.4 ps on the route stage's fresh routes | sign-off run, flow logs |
 | throughput | at least 500 packets per 1,000 cycles | 500.1 | bench `+test=workload` at 89.5% occupancy |
 | lost inserts at 90% occupancy | none stated | 3.9 per million in four long RTL runs; 0 in the bench's workload; model 0 (revision A), about 16 (revision B) | `doc/model.rst`, Lost inserts in the RTL against the model |
 | line and branch coverage | 90% | top 99.6% and 99.5%, both partitions 100%, no exclusions | `signoff run --only coverage` at each level, in the CI run of a0d60b0 |
 | mutants | 26 of 30 and 14 of 20 | top 27 and 18, signature 29 and 19, bank 29 and 14 | `signoff run --only mutants` in the CI run of a0d60b0 |
-| top channels | at most 12 um | 11.7 um inner, 8.6 um at the edges | top floorplan |
+| top channels | at most 12 um | 11.6 um inner, 10.8 um west and south, 8.6 um north of the banks, 11.3 um above the signature partition | top floorplan of 8fcb5c8 |
 | SLVT share | at most 25% of cells | 7.7% bank, 5.3% signature, 8.9% top synthesized | synthesis |
 | spares | 2.5% of cell area, within 20 um | 2.6% at the top, farthest 8.6 um | placement runs |
 | static IR drop | 2.5% (2.0% top, 0.5% per partition) | bank 0.39%; signature not measured; top not measured | |
@@ -43,7 +43,7 @@ Whole design:
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. The bank partition is signed off. The signature partition is in detailed routing. The top has no route, GDS or sign-off run.
+The design is not signed off, and the RTL is not frozen. The bank partition is signed off. The signature partition is in detailed routing with the escape-band floorplan. The top is in detailed routing, far from timing closure, and has no GDS or sign-off run.
 
 Closed:
 - RTL of every unit at full size, lint clean. The stash has a second write port, so a new stash entry no longer cancels a kick write. This took the lost inserts at 90% from 686 to 3.9 per million (`doc/model.rst`), and its design review is rows T1 to T3 of `doc/design_review.rst`. The RTL assertions start only once a reset has acted, so gate-level runs from random or all-ones starts pass.
@@ -55,12 +55,12 @@ Closed:
 - Four-state reset check and the revision B kept-net check, in CI.
 
 Open. Misses of a sign-off run stand in `signoff/pending` with their figures (the project's own checks list theirs under keys without a colon). The bank has none left. The signature partition and the top have had no sign-off run in this pass, so their items are listed here only:
-- Signature partition: detailed routing had not converged when these figures were taken (5 violations in its 32nd pass, after 4 h 50 min). Its passes run on one thread for most of their time, so a few regions hold it up, and which ones is not known yet. No GDS or sign-off run.
-- Top: placed at 53% (WNS -1.1 ps) on the bank's routed views and the signature partition's clock-tree views. After its tree, setup at SS is -31.6 ps and hold at FF +9.9 ps, with 173 ps of skew over the registers at SS and 66.2 ps of clock-pin slew at TT at one leaf buffer's input. Useful skew is held off, because with it hold repair stopped at -31.6 ps. With no layer adjustment its global route has 0 overflow, but a scratch run of the next stage on that route read clock-pin slew of up to 551 ps and setup of -1,137 ps before repair: the clock nets' routes in the channels are not yet understood. No detailed route, GDS, IR drop, full sign-off run or flat timing.
+- Signature partition: the escape band's rows beside the macros' data buses are removed, which took the detailed route from 1,373 violations after its 4th pass to 32 after its 11th (6 threads). One violation (M3 spacing to a supply via at the edge of the kept rows) was left in its later passes when these figures were taken. No final stage, GDS or sign-off run yet.
+- Top: placed at 44.9% with 10.8 um edge channels. On the previous floorplan the global route sent nets around the die through full channels (a 47 um clock net took about 400 um), which the wider edges reduced: setup on the global routes after repair went from -404.8 to -19.4 ps, hold at FF is -25.0 ps, and clock-pin slew at TT is still 263 ps against 60 ps. The route stage's fresh global route of the same netlist read -438.4 ps of setup and -95.2 ps of hold, and its last repair ended congested (GRT-0116). The top's first pass therefore goes to detailed routing on those fresh routes past the timing gate; its first pass had 25,050 violations at 80%. No GDS, IR drop, full sign-off run or flat timing. The channels' capacity and the global route's repeatability are the work that follows.
 - Not run in this pass: `make signoff` from a clean checkout, flat timing of the whole hierarchy, the target check, and the scan shift simulation on the routed netlists.
-- RTL freeze is not declared.
+- RTL freeze is not declared, because the top has not been routed and may still call for RTL changes.
 - Revision B is not started.
-- Weaknesses: the scrubber's deadline is not proved against every traffic sequence. No directed case places a scrub or kick read exactly two cycles before a probe's write. The specification does not state when a chain takes and releases its stash claim, and no assertion holds that an entry is claimed by at most one chain. A configuration slot read ends a kick chain instead of repeating its step (rare, not measured). STASH_INS is checked only by an assertion. The top's tree taps the signature partition by its clock-tree estimate (268 ps), not its routed insertion. The flow's partition insertion (201 ps for the bank, mean over its scan flops) and sign-off's clock latency figure (250.5 ps at SS) differ, and which one the top should use is not settled.
+- Weaknesses: the scrubber's deadline is not proved against every traffic sequence. No directed case places a scrub or kick read exactly two cycles before a probe's write. The specification does not state when a chain takes and releases its stash claim, and no assertion holds that an entry is claimed by at most one chain. A configuration slot read ends a kick chain instead of repeating its step (rare, not measured). STASH_INS is checked only by an assertion. The top's tree taps the signature partition by its clock-tree estimate, not its routed insertion. The flow's partition insertion (201 ps for the bank, mean over its scan flops) and sign-off's clock latency figure (250.5 ps at SS) differ, and which one the top should use is not settled. The top's tree was built on the signature partition's views of its previous floorplan (same pins, timing views from its clock-tree stage).
 - The locked `cells` figures are twice the requirements' estimates (`size_limits` in `signoff/pending`).
 
 ## Building and testing
@@ -80,7 +80,7 @@ Other targets:
 | `make synth` | synthesizes every level into `build/<level>/1_synth.v` |
 | `make place` | floorplan, power grid, scan and placement at every level |
 | `make views` | the partitions' abstracts and timing views, one corner a session |
-| `make cts`, `make global`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, fill and GDS of every level (a stage stops on overflow, router violations or timing too far off) |
+| `make cts`, `make global`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, fill and GDS of every level (a stage stops on overflow, and a partition also on timing too far off for detailed routing; violations left by the router go on to the GDS, where sign-off counts them) |
 | `make signoff` | every level to GDS, `signoff run` in full on the bank, the signature partition and the top (`RECORD=1` records the runs), then flat timing and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level into `build/handoff/` |
 | `make flat-timing`, `make check-targets` | flat timing of the whole hierarchy in `sta`, and the targets that `signoff` does not measure |
