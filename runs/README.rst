@@ -46,4 +46,6 @@ top fresh GR, route stage    ddf_top  global route       -438.4  -8,637.5   -95.
 top last repair              ddf_top  global route                                GRT-0116                        ddf_top_route.rst
 sig route, 12-pass cap       ddf_sig  detailed route                              0        292                    ddf_sig_escape_band.rst
 sig GR, band rows removed    ddf_sig  global route       0.0     0          +10.1 0                               ddf_sig_escape_band.rst
+sig routed, band rows out    ddf_sig  GDS                0.0     0          -2.9  0        0                      ddf_sig_escape_band.rst
+sig sign-off, full           ddf_sig  signoff FAIL       +8.1    0          -2.9  0        0        2423.7        ddf_sig_escape_band.rst
 ============================ ======== ================== ======= ========== ===== ======== ======== ============= ===============================

@@ -37,3 +37,19 @@ violations after pass 10                  375, at 101 min   32, at 51 min
 The remaining violations after pass 11 lay just below the band (x 45 to 49 um, y 52 to 54 um) and at the edge of the kept rows (y 88.5 um).
 
 While the band was being tried, the flow's own run of the partition stopped after 12 passes (a cap since removed) with 292 violations after 2 h 21 min on 8 threads. That database was not used.
+
+Routed result and sign-off
+--------------------------
+
+The detailed route ended with 0 violations after its 43rd pass, in 1 h 47 min on 6 threads (cpu time 6 h 15 min). The final stage's threshold swaps left setup at SS 0.0 ps and hold at FF -2.9 ps on the flow's extraction. The full sign-off run on that GDS (recorded in ``runs/signoff.csv``) passed 25 checks and failed two:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 13 items passed
+         fail slew/func/SS: 52 pins over; worst _13179_/B 0.4184 ns (at most 0.32), scan_out_buffer_0/A 0.4006 ns (at most 0.32)
+         fail port_buffers: 3 ports meet logic with no buffer or pad between: hdr_last, hdr_valid, scan_in[0]
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -0.002928 ns (at least 0), spare_15_flop/QN to beat0[10]$_DFF_P_/SI; 3 of 4151 endpoints miss
+   SIGNOFF FAIL ddf_sig (not signed off): 25 passed; failed: slack, electrical
+
+Setup at SS is +8.1 ps, DRC (258 rules) and LVS are clean, the static IR drop is 0.26%, power is 22.6 mW, and clock-pin slew at TT is 23.5 ps at the registers. The three misses stand in ``signoff/pending``. The final stage repairs neither slew nor hold on extracted wires, and the route stage's hold margin of 5 ps did not cover the extraction.

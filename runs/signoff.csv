@@ -17,3 +17,21 @@ ddf_bank,setup_slack_ns,0.013447
 ddf_bank,synth_cells,2462
 ddf_bank,timed_endpoints,3520
 ddf_bank,wire_length_um,44484.4
+ddf_sig,bench_cycles,20373
+ddf_sig,bench_lost_inserts_ppm,0
+ddf_sig,bench_occupancy_pct,89.5
+ddf_sig,bench_packets_per_kcycle,500.1
+ddf_sig,bench_steady_from_ns,10343.8
+ddf_sig,bench_steady_to_ns,17069.6
+ddf_sig,cell_area_um2,2423.74
+ddf_sig,core_area_um2,8625.09
+ddf_sig,die_area_um2,8827.75
+ddf_sig,excepted_endpoints,0
+ddf_sig,exceptions,2
+ddf_sig,hold_slack_ns,-0.002928
+ddf_sig,period_ns,0.84
+ddf_sig,power_mw,22.649
+ddf_sig,setup_slack_ns,0.008091
+ddf_sig,synth_cells,13001
+ddf_sig,timed_endpoints,8668
+ddf_sig,wire_length_um,152967

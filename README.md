@@ -8,7 +8,7 @@ The picture is the routed bank partition (four table macros along the north edge
 
 ## Targets and results
 
-Every level was synthesized from the RTL of 7ea2ece (the assertion guard). The bank partition was routed to GDS with the flow of db3fbe1 and passed a full `signoff` run, recorded in `runs/signoff.csv` (commit caf0bd1); the later flow changes leave its database as it is. The signature partition was rebuilt with no rows in the escape band beside its macros' data buses (27b0935), and its detailed route went from 1,373 violations after the 4th pass to 32 after the 11th (`runs/ddf_sig_escape_band.rst`); its final stage, GDS and sign-off run were not reached when these figures were taken. The top was placed again with 10.8 um edge channels (8fcb5c8) and taken through its tree and global route, and its detailed route was started on the fresh global routes past the timing gate (a59c6b3, `runs/ddf_top_route.rst`); it has no GDS or sign-off run. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
+Every level was synthesized from the RTL of 7ea2ece (the assertion guard). The bank partition was routed to GDS with the flow of db3fbe1 and passed a full `signoff` run, recorded in `runs/signoff.csv` (commit caf0bd1); the later flow changes leave its database as it is. The signature partition was rebuilt with no rows in the escape band beside its macros' data buses (27b0935). Its detailed route then ended clean after 43 passes in 1 h 47 min, where it had needed 39 passes and nearly five hours to reach one violation, and its full `signoff` run on that GDS failed on two checks (`runs/ddf_sig_escape_band.rst`, recorded in `runs/signoff.csv`). The top was placed again with 10.8 um edge channels (8fcb5c8) and taken through its tree and global route, and its detailed route was started on the fresh global routes past the timing gate (a59c6b3, `runs/ddf_top_route.rst`); it has no GDS or sign-off run. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
 
 Bank partition (`ddf_bank`), full sign-off run: SIGNOFF PASS, 27 checks passed.
 
@@ -25,11 +25,26 @@ Bank partition (`ddf_bank`), full sign-off run: SIGNOFF PASS, 27 checks passed.
 | utilization | 52% | 47.6% placed (the floorplan check allows 46 to 54% before the clock tree) | placement |
 | cells | none stated | 2,462 synthesized, 3,453 placed | sign-off run |
 
+Signature partition (`ddf_sig`), full sign-off run: SIGNOFF FAIL, 25 checks passed, slack and electrical failed (flow of a59c6b3).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| setup at SS, func | 0 ps | +8.1 ps | sign-off run |
+| hold at FF | 0 ps | -2.9 ps, 3 of 4,151 endpoints (in `signoff/pending`) | sign-off run |
+| slew at SS | 320 ps (Liberty) | 52 pins over, worst 418.4 ps (in `signoff/pending`) | sign-off run |
+| port buffers | every input buffered | hdr_last, hdr_valid and scan_in[0] unbuffered (in `signoff/pending`) | sign-off run |
+| clock-pin slew at TT, port skew | 60 ps; 42 ps | 23.5 ps; 25.0 ps at SS | sign-off run |
+| DRC, LVS | clean | 0 violations, LVS clean | sign-off run |
+| static IR drop | 0.5% in a partition | 0.26% | sign-off run |
+| power | none stated | 22.6 mW | sign-off run, top workload |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 19 of 20 | sign-off run |
+| cells | none stated | 13,001 synthesized | sign-off run |
+
 Whole design:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 840 ps | bank +13.4 ps signed off; signature 0.0 ps on global routes after repair, hold +3.7 ps at FF (its routed timing is not read yet); top -14.2 ps placed, -1.3 ps after its tree, -19.4 ps on its global routes after repair and -438.4 ps on the route stage's fresh routes | sign-off run, flow logs |
+| core clock at SS | 840 ps | bank +13.4 ps signed off; signature +8.1 ps at its sign-off run (hold -2.9 ps at FF); top -14.2 ps placed, -1.3 ps after its tree, -19.4 ps on its global routes after repair and -438.4 ps on the route stage's fresh routes | sign-off run, flow logs |
 | throughput | at least 500 packets per 1,000 cycles | 500.1 | bench `+test=workload` at 89.5% occupancy |
 | lost inserts at 90% occupancy | none stated | 3.9 per million in four long RTL runs; 0 in the bench's workload; model 0 (revision A), about 16 (revision B) | `doc/model.rst`, Lost inserts in the RTL against the model |
 | line and branch coverage | 90% | top 99.6% and 99.5%, both partitions 100%, no exclusions | `signoff run --only coverage` at each level, in the CI run of a0d60b0 |
@@ -37,13 +52,13 @@ Whole design:
 | top channels | at most 12 um | 11.6 um inner, 10.8 um west and south, 8.6 um north of the banks, 11.3 um above the signature partition | top floorplan of 8fcb5c8 |
 | SLVT share | at most 25% of cells | 7.7% bank, 5.3% signature, 8.9% top synthesized | synthesis |
 | spares | 2.5% of cell area, within 20 um | 2.6% at the top, farthest 8.6 um | placement runs |
-| static IR drop | 2.5% (2.0% top, 0.5% per partition) | bank 0.39%; signature not measured; top not measured | |
+| static IR drop | 2.5% (2.0% top, 0.5% per partition) | bank 0.39%; signature 0.26%; top not measured | sign-off runs |
 | cells (synthesized) | planned 116,000 | 46,058: `ddf_sig` 13,001, `ddf_bank` 2,462 each, top 23,209 | synthesis |
 | slots per bucket | 3 to 5 | 4 (18 SRAMs) | `runs/synthesis_first.rst` |
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. The bank partition is signed off. The signature partition is in detailed routing with the escape-band floorplan. The top is in detailed routing, far from timing closure, and has no GDS or sign-off run.
+The design is not signed off, and the RTL is not frozen. The bank partition is signed off. The signature partition is routed clean to GDS and its full sign-off run fails on three listed items. The top is in detailed routing, far from timing closure, and has no GDS or sign-off run.
 
 Closed:
 - RTL of every unit at full size, lint clean. The stash has a second write port, so a new stash entry no longer cancels a kick write. This took the lost inserts at 90% from 686 to 3.9 per million (`doc/model.rst`), and its design review is rows T1 to T3 of `doc/design_review.rst`. The RTL assertions start only once a reset has acted, so gate-level runs from random or all-ones starts pass.
@@ -54,13 +69,13 @@ Closed:
 - Physical flow through placement at every level, and for the partitions through the clock tree, global and detailed routing, fill, threshold swaps and GDS. The final stage reads the extracted parasitics back for each corner; before that fix its SS timing saw pin loads only (`runs/partitions_route.rst`). Every stage reruns when the content of its inputs changes. `make signoff`, `make handoff` and `make flat-timing` are written (`flow/signoff.mk`), with failing cases for their checks in CI.
 - Four-state reset check and the revision B kept-net check, in CI.
 
-Open. Misses of a sign-off run stand in `signoff/pending` with their figures (the project's own checks list theirs under keys without a colon). The bank has none left. The signature partition and the top have had no sign-off run in this pass, so their items are listed here only:
-- Signature partition: the escape band's rows beside the macros' data buses are removed, which took the detailed route from 1,373 violations after its 4th pass to 32 after its 11th (6 threads). One violation (M3 spacing to a supply via at the edge of the kept rows) was left in its later passes when these figures were taken. No final stage, GDS or sign-off run yet.
-- Top: placed at 44.9% with 10.8 um edge channels. On the previous floorplan the global route sent nets around the die through full channels (a 47 um clock net took about 400 um), which the wider edges reduced: setup on the global routes after repair went from -404.8 to -19.4 ps, hold at FF is -25.0 ps, and clock-pin slew at TT is still 263 ps against 60 ps. The route stage's fresh global route of the same netlist read -438.4 ps of setup and -95.2 ps of hold, and its last repair ended congested (GRT-0116). The top's first pass therefore goes to detailed routing on those fresh routes past the timing gate; its first pass had 25,050 violations at 80%. No GDS, IR drop, full sign-off run or flat timing. The channels' capacity and the global route's repeatability are the work that follows.
+Open. Misses of a sign-off run stand in `signoff/pending` with their figures (the project's own checks list theirs under keys without a colon). The bank has none left. The top has had no sign-off run in this pass, so its items are listed here only:
+- Signature partition: routed clean, and its full sign-off run fails on hold at FF (-2.9 ps on three scan inputs), on 52 pins over the 320 ps slew limit at SS, and on three unbuffered inputs. All three stand in `signoff/pending`. The final stage repairs neither on extracted wires yet.
+- Top: placed at 44.9% with 10.8 um edge channels. On the previous floorplan the global route sent nets around the die through full channels (a 47 um clock net took about 400 um), which the wider edges reduced: setup on the global routes after repair went from -404.8 to -19.4 ps, hold at FF is -25.0 ps, and clock-pin slew at TT is still 263 ps against 60 ps. The route stage's fresh global route of the same netlist read -438.4 ps of setup and -95.2 ps of hold, and its last repair ended congested (GRT-0116). The top's first pass therefore goes to detailed routing on those fresh routes past the timing gate; its first pass ended with 34,388 violations and its second with 16,850, and the route was still running at landing. No GDS, IR drop, full sign-off run or flat timing. The channels' capacity and the global route's repeatability are the work that follows.
 - Not run in this pass: `make signoff` from a clean checkout, flat timing of the whole hierarchy, the target check, and the scan shift simulation on the routed netlists.
 - RTL freeze is not declared, because the top has not been routed and may still call for RTL changes.
 - Revision B is not started.
-- Weaknesses: the scrubber's deadline is not proved against every traffic sequence. No directed case places a scrub or kick read exactly two cycles before a probe's write. The specification does not state when a chain takes and releases its stash claim, and no assertion holds that an entry is claimed by at most one chain. A configuration slot read ends a kick chain instead of repeating its step (rare, not measured). STASH_INS is checked only by an assertion. The top's tree taps the signature partition by its clock-tree estimate, not its routed insertion. The flow's partition insertion (201 ps for the bank, mean over its scan flops) and sign-off's clock latency figure (250.5 ps at SS) differ, and which one the top should use is not settled. The top's tree was built on the signature partition's views of its previous floorplan (same pins, timing views from its clock-tree stage).
+- Weaknesses: the scrubber's deadline is not proved against every traffic sequence. No directed case places a scrub or kick read exactly two cycles before a probe's write. The specification does not state when a chain takes and releases its stash claim, and no assertion holds that an entry is claimed by at most one chain. A configuration slot read ends a kick chain instead of repeating its step (rare, not measured). STASH_INS is checked only by an assertion. The top's tree taps the signature partition by its clock-tree estimate, not its routed insertion. The flow's partition insertion (201 ps for the bank, mean over its scan flops) and sign-off's clock latency figure (250.5 ps at SS) differ, and which one the top should use is not settled. The top's tree was built on the signature partition's views of its previous floorplan (same pins, timing views from its clock-tree stage), and its detailed route reads those views too.
 - The locked `cells` figures are twice the requirements' estimates (`size_limits` in `signoff/pending`).
 
 ## Building and testing
