@@ -8,7 +8,7 @@ The picture is the routed bank partition (four table macros along the north edge
 
 ## Targets and results
 
-Every level was synthesized from the RTL of 7ea2ece (the assertion guard). The bank partition was routed to GDS with the flow of db3fbe1 and passed a full `signoff` run, recorded in `runs/signoff.csv` (commit caf0bd1); the later flow changes leave its database as it is. The signature partition was rebuilt with no rows in the escape band beside its macros' data buses (27b0935). Its detailed route then ended clean after 43 passes in 1 h 47 min, where it had needed 39 passes and nearly five hours to reach one violation, and its full `signoff` run on that GDS failed on two checks (`runs/ddf_sig_escape_band.rst`, recorded in `runs/signoff.csv`). The top was placed again with 10.8 um edge channels (8fcb5c8) and taken through its tree and global route, and its detailed route was started on the fresh global routes past the timing gate (a59c6b3, `runs/ddf_top_route.rst`); it has no GDS or sign-off run. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
+Every level was synthesized from the RTL of 7ea2ece (the assertion guard). The bank partition was routed to GDS with the flow of db3fbe1 and passed a full `signoff` run, recorded in `runs/signoff.csv` (commit caf0bd1); the later flow changes leave its database as it is. The signature partition was rebuilt with no rows in the escape band beside its macros' data buses (27b0935). Its detailed route then ended clean after 43 passes in 1 h 47 min, where it had needed 39 passes and nearly five hours to reach one violation, and its full `signoff` run on that GDS (flow of a59c6b3, recorded in `runs/signoff.csv` at 21ced9c) failed on two checks (`runs/ddf_sig_escape_band.rst`). The top was placed again with 10.8 um edge channels (8fcb5c8) and taken through its tree and global route, and its detailed route was started on the fresh global routes past the timing gate (a59c6b3, `runs/ddf_top_route.rst`); it has no GDS or sign-off run. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
 
 Bank partition (`ddf_bank`), full sign-off run: SIGNOFF PASS, 27 checks passed.
 
@@ -44,7 +44,7 @@ Whole design:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 840 ps | bank +13.4 ps signed off; signature +8.1 ps at its sign-off run (hold -2.9 ps at FF); top -14.2 ps placed, -1.3 ps after its tree, -19.4 ps on its global routes after repair and -438.4 ps on the route stage's fresh routes | sign-off run, flow logs |
+| core clock at SS | 840 ps | bank +13.4 ps signed off; signature +8.1 ps at its sign-off run (hold -2.9 ps at FF); top -14.2 ps placed, -1.3 ps after its tree and -19.4 ps on its global routes after repair (runs of 8fcb5c8), -438.4 ps on the route stage's fresh routes (run of a59c6b3) | sign-off runs, flow logs |
 | throughput | at least 500 packets per 1,000 cycles | 500.1 | bench `+test=workload` at 89.5% occupancy |
 | lost inserts at 90% occupancy | none stated | 3.9 per million in four long RTL runs; 0 in the bench's workload; model 0 (revision A), about 16 (revision B) | `doc/model.rst`, Lost inserts in the RTL against the model |
 | line and branch coverage | 90% | top 99.6% and 99.5%, both partitions 100%, no exclusions | `signoff run --only coverage` at each level, in the CI run of a0d60b0 |
@@ -70,8 +70,8 @@ Closed:
 - Four-state reset check and the revision B kept-net check, in CI.
 
 Open. Misses of a sign-off run stand in `signoff/pending` with their figures (the project's own checks list theirs under keys without a colon). The bank has none left. The top has had no sign-off run in this pass, so its items are listed here only:
-- Signature partition: routed clean, and its full sign-off run fails on hold at FF (-2.9 ps on three scan inputs), on 52 pins over the 320 ps slew limit at SS, and on three unbuffered inputs. All three stand in `signoff/pending`. The final stage repairs neither on extracted wires yet.
-- Top: placed at 44.9% with 10.8 um edge channels. On the previous floorplan the global route sent nets around the die through full channels (a 47 um clock net took about 400 um), which the wider edges reduced: setup on the global routes after repair went from -404.8 to -19.4 ps, hold at FF is -25.0 ps, and clock-pin slew at TT is still 263 ps against 60 ps. The route stage's fresh global route of the same netlist read -438.4 ps of setup and -95.2 ps of hold, and its last repair ended congested (GRT-0116). The top's first pass therefore goes to detailed routing on those fresh routes past the timing gate; its first pass ended with 34,388 violations and its second with 16,850, and the route was still running at landing. No GDS, IR drop, full sign-off run or flat timing. The channels' capacity and the global route's repeatability are the work that follows.
+- Signature partition: routed clean, and its full sign-off run fails on hold at FF (-2.9 ps on three scan inputs), on 52 pins over the 320 ps slew limit at SS, and on three unbuffered inputs. All three stand in `signoff/pending`. The final stage repairs neither slew nor hold on extracted wires yet (sign-off run of a59c6b3).
+- Top (runs of 8fcb5c8 to a59c6b3, `runs/ddf_top_route.rst`): placed at 44.9% with 10.8 um edge channels. On the previous floorplan the global route sent nets around the die through full channels (a 47 um clock net took about 400 um), which the wider edges reduced: setup on the global routes after repair went from -404.8 to -19.4 ps, hold at FF is -25.0 ps, and clock-pin slew at TT is still 263 ps against 60 ps. The route stage's fresh global route of the same netlist read -438.4 ps of setup and -95.2 ps of hold, and its last repair ended congested (GRT-0116). The top's first pass therefore goes to detailed routing on those fresh routes past the timing gate; its passes ended with 34,388, 16,850 and 9,187 violations, and the route was still running at landing. No GDS, IR drop, full sign-off run or flat timing. The channels' capacity and the global route's repeatability are the work that follows.
 - Not run in this pass: `make signoff` from a clean checkout, flat timing of the whole hierarchy, the target check, and the scan shift simulation on the routed netlists.
 - RTL freeze is not declared, because the top has not been routed and may still call for RTL changes.
 - Revision B is not started.
