@@ -35,9 +35,13 @@ estimate_parasitics -global_routing
 report_stage "after global routing"
 
 # CLOCK SLEW ON ROUTED WIRES
-# The new buffers' nets are estimated from placement until the next stage
-# routes them.
-repair_clock_slew 55.0 -global_routing
+# On the top, one tree buffer resized and legalized here left repair_design
+# to stop with EST-0104 (inconsistent parasitics state), with the router in
+# incremental mode too, so the top leaves its tree as it is. Its worst
+# clock pins sit behind one buffer that feeds all five partition taps.
+if {$level != "ddf_top"} {
+  repair_clock_slew 55.0 -global_routing
+}
 
 # REPAIR ON ROUTED WIRES
 # Setup and hold again on the global routes. The incremental router did
