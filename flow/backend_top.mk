@@ -57,4 +57,8 @@ build/ddf_top/6_final.gds: build/ddf_top/6_gds.hash build/ddf_top/6_final.odb $(
 		-rd lef_files="$(TOP_GDS_LEFS)" -rd gds_files="$(CELL_GDS) $(abspath $(PARTITION_GDS))" \
 		-rd layer_map=$(PLATFORM_DIR)/KLayout/asap7.lyt 2>&1 | tee build/ddf_top/logs/6_gds.log
 
+runs/ddf_top_route.png: build/ddf_top/6_final.gds flow/route_image.py
+	$(KLAYOUT) -zz -r flow/route_image.py -rd def_file=build/ddf_top/6_final.def \
+		-rd png_file=$@ -rd lef_files="$(TOP_GDS_LEFS)"
+
 final-ddf_top: build/ddf_top/6_final.gds

@@ -22,6 +22,19 @@ foreach line [split [string trim [read $swap_file]] "\n"] {
 close $swap_file
 puts "threshold swaps applied: $swapped"
 
+# NET NAMES
+# insert_buffer can give a buffer and its output net the same name (the
+# top's partition_output buffers), which the sign-off netlist reader
+# refuses. Such a net takes a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] != "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 set fillers {}
 foreach flavour {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour

@@ -65,8 +65,9 @@ if {$setup_wns < -20.0 || $hold_wns < -5.0} {
 
 # DETAILED ROUTE
 # The top's passes ran 18 to 25 minutes each on 8 threads (34,388, 16,850
-# and 9,187 violations after the first three), so its first full pass stops
-# after two and takes what is left on to the GDS, where sign-off counts it.
+# and 9,187 violations after the first three), so its first full pass ends
+# after the router's iteration 2, its third pass, and takes what is left on
+# to the GDS, where sign-off counts it.
 set passes [dict get {ddf_bank 64 ddf_sig 64 ddf_top 2} $level]
 detailed_route -output_drc $build_dir/logs/6_route_drc.rpt -output_maze $build_dir/logs/6_route_maze.log \
   -droute_end_iter $passes -verbose 1
