@@ -48,4 +48,9 @@ sig route, 12-pass cap       ddf_sig  detailed route                            
 sig GR, band rows removed    ddf_sig  global route       0.0     0          +10.1 0                               ddf_sig_escape_band.rst
 sig routed, band rows out    ddf_sig  GDS                0.0     0          -2.9  0        0                      ddf_sig_escape_band.rst
 sig sign-off, full           ddf_sig  signoff FAIL       +8.1    0          -2.9  0        0        2423.7        ddf_sig_escape_band.rst
+top tree, routed views       ddf_top  clock tree         -5.3    -29.9      -18.0                                 ddf_top_route.rst
+top GR, tree buffer resized  ddf_top  global route       failed                                                   ddf_top_route.rst
+top GR, routed views         ddf_top  global route       -22.9   -2,133.0   -27.2 0                               ddf_top_route.rst
+top fresh GR, routed views   ddf_top  global route       -260.1  -15,961.6  -58.7 0                               ddf_top_route.rst
+sig ECO trial, scratch       ddf_sig  detailed route                                       373 open               ddf_sig_eco.rst
 ============================ ======== ================== ======= ========== ===== ======== ======== ============= ===============================

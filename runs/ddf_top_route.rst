@@ -90,3 +90,58 @@ Route stage
 The route stage routes every net afresh over the repaired netlist. On the top that fresh route (0 overflow after 60 rounds) read -438.4 ps of setup and -95.2 ps of hold at FF, where the previous stage's own routes had been repaired to -19.4 and -25.0 ps, so the two routes of the same netlist differ by over 400 ps. The last repair then inserted buffers and resized cells (hold stopped at -41.3 ps, at ``u_sig/hdr_last``), and the incremental route that followed ended congested (GRT-0116), which stopped the stage.
 
 For this first full pass the top skips the last repair and goes to detailed routing on the fresh routes past the timing gate, with a warning. Its figures after routing are therefore far from closure, and the fix lies in the channels' capacity and in the global route's repeatability, not in repair.
+
+Tree and global route on the routed partition views
+---------------------------------------------------
+
+The signature partition's views were written again from its routed database. Its mean insertion at SS fell from 268.2 ps (tree stage) to 201.4 ps, so the top's tree and everything after it were built again from placement (flow of be88d02). The first detailed route of the top, on the old views, had been stopped by the end of the session after three passes.
+
+============================================ ====================== ======================
+top                                          old views (8fcb5c8)    routed views (be88d02)
+============================================ ====================== ======================
+signature clock pin ahead of the flops, SS   282.9 ps               207.4 ps
+setup at SS after the tree                   -1.3 ps                -5.3 ps
+hold at FF after the tree                    -39.1 ps (48 buffers)  -18.0 ps (9 buffers)
+clock-pin slew at TT after the tree          67.4 ps                62.5 ps
+setup at SS on the global routes             -298.6 ps              -326.7 ps
+hold at FF on the global routes              -92.4 ps               -103.7 ps
+clock-pin slew at TT on the global routes    316.9 ps               331.2 ps
+setup at SS after repair                     -19.4 ps               -22.9 ps
+hold at FF after repair                      -25.0 ps               -27.2 ps
+============================================ ====================== ======================
+
+Two runs of the global-route stage stopped in ``repair_design`` with ``[ERROR EST-0104] inconsistent parasitics state``. The clock-slew step before it had upsized one tree buffer and legalized, which moved a few cells by up to 0.2 um. An earlier run had stopped inside ``insert_buffer``, which the same step uses to split a tree buffer's loads. Starting the router's incremental mode before the step did not help. A second full global route after the step left every net without routes to its pins (EST-0026), and the repair stopped in the same way. The top now leaves its tree as built in this stage, and the partitions keep the step. Their databases were built before the change and were not run again.
+
+The worst clock pin on the routes is the input of the tap buffer of bank 2. One BUFx12 (``partition_clock5537``, at 197.7, 63.7 um) drives the taps of all five partitions, from x = 98.3 um (signature partition) to x = 229.5 um, through the central channels. Routing the clock nets on M4 to M7 in place of M5 to M7 gave the same pin 330.5 ps and moved setup on the routes from -326.7 to -353.9 ps, so the layers are not the cause. The fix is a driver for each tap, or one for the west half, in the top's tree script. It was not run in this pass.
+
+The top's detailed route in this pass stops after two passes, so that the top reaches its GDS and a sign-off run in the session. The router's violations go on to the GDS, where sign-off counts them.
+
+Detailed route and final database
+---------------------------------
+
+The route stage's fresh global route (0 overflow) read -260.1 ps of setup and -58.7 ps of hold at FF, against -438.4 and -95.2 ps on the old views. The router's three passes took 13 to 15 minutes each on 11 threads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 37198.
+   [INFO DRT-0199]   Number of violations = 18472.
+   [INFO DRT-0199]   Number of violations = 16124.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   2294     94    683     13   1561      7     60      4     89      0      2
+   eolKeepOut           0   2616      0   1108      0   2080      0    170      0     84      0      3
+   Metal Spacing      101    409      0   1387      0    637      0     39      0     21      0      1
+
+Most are on M2 to M4 in the channels. The final stage found 12 wire shapes below M7 over a partition, where the router crossed a partition's blockage. Such wires now go on to the GDS with a warning (they stopped the first final run), and sign-off sees them in the merged layout.
+
+======================================= ===================
+top, final database (flow's extraction) routed views
+======================================= ===================
+setup at SS, before threshold swaps     -429.2 ps
+setup at SS, after 3,910 swaps          -373.8 ps (TNS -11,805 ps)
+hold at FF                              -121.7 ps (TNS -24,349 ps)
+clock-pin slew at TT, worst pin         250.6 ps at ``clkbuf_0_clk/A``
+======================================= ===================
+
+The worst path, from ``u_decision.valid[6]`` to ``req_entry[207]``, has about 700 ps of logic and buffers. Its last net carries 308 ps of wire delay and 920 ps of slew into the D pin, because a BUFx6f drives 88 fF over a long channel route. The next paths (``u_engine.d3_action[0]`` to ``req_index[*]``, -293 ps) are of the same kind. These are wire and placement misses in the channels, not logic depth. No RTL change was made for them in this pass.
+
+The first sign-off run stopped in its netlist reader: insert_buffer had given 42 of the top's buffers (the ``partition_output`` buffers beside the partitions' scan outputs among them) an output net of the same name as the buffer, and Yosys refused the netlist (``Failed to detect width for identifier \partition_output5572``). The final stage now renames such nets. That step was run alone on the written database, which it changes only in those names, and the GDS was streamed again.

@@ -62,9 +62,3 @@ scheme = "reset"
 from = ["rst_n", "tb_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and each enters only its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "tb_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer flops take their scan inputs, so the reset pins reach no register"

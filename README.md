@@ -4,11 +4,11 @@ Banksia-DDF is the duplicate-packet filter of one 400G pipe of a 3.2 Tb/s visibi
 
 ![Routed bank partition](runs/ddf_bank_route.png)
 
-The picture is the routed bank partition (four table macros along the north edge, the forwarding and compare logic in the two pin channels and the band below them) from the run in `runs/partitions_route.rst`. The placed top is in `runs/ddf_top_place.png`.
+The picture is the routed bank partition (four table macros along the north edge, the forwarding and compare logic in the two pin channels and the band below them) from the run in `runs/partitions_route.rst`. The placed top is in `runs/ddf_top_place.png`, and its first routed database (three detailed-route passes, violations left) in `runs/ddf_top_route.png`, where the channels' cell outlines hide their wiring at that scale.
 
 ## Targets and results
 
-Every level was synthesized from the RTL of 7ea2ece (the assertion guard). The bank partition was routed to GDS with the flow of db3fbe1 and passed a full `signoff` run, recorded in `runs/signoff.csv` (commit caf0bd1); the later flow changes leave its database as it is. The signature partition was rebuilt with no rows in the escape band beside its macros' data buses (27b0935). Its detailed route then ended clean after 43 passes in 1 h 47 min, where it had needed 39 passes and nearly five hours to reach one violation, and its full `signoff` run on that GDS (flow of a59c6b3, recorded in `runs/signoff.csv` at 21ced9c) failed on two checks (`runs/ddf_sig_escape_band.rst`). The top was placed again with 10.8 um edge channels (8fcb5c8) and taken through its tree and global route, and its detailed route was started on the fresh global routes past the timing gate (a59c6b3, `runs/ddf_top_route.rst`); it has no GDS or sign-off run. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
+Every level was synthesized from the RTL of 7ea2ece (the assertion guard). The bank partition was routed to GDS with the flow of db3fbe1 and passed a full `signoff` run, recorded in `runs/signoff.csv` (commit caf0bd1); the later flow changes leave its database as it is. The signature partition was rebuilt with no rows in the escape band beside its macros' data buses (27b0935). Its detailed route then ended clean after 43 passes in 1 h 47 min, and its full `signoff` run on that GDS (flow of a59c6b3, recorded in `runs/signoff.csv` at 21ced9c) failed on two checks (`runs/ddf_sig_escape_band.rst`). The top was built again from placement on the signature partition's routed views and taken through its tree, global route and three detailed-route passes to its final database and GDS (flow of be88d02 to the current commit, `runs/ddf_top_route.rst`). The partitions' databases were built before the last changes to the routing and final scripts and were not run again, so `make` would rebuild them from their route stage. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
 
 Bank partition (`ddf_bank`), full sign-off run: SIGNOFF PASS, 27 checks passed.
 
@@ -44,7 +44,7 @@ Whole design:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 840 ps | bank +13.4 ps signed off; signature +8.1 ps at its sign-off run (hold -2.9 ps at FF); top -14.2 ps placed, -1.3 ps after its tree and -19.4 ps on its global routes after repair (runs of 8fcb5c8), -438.4 ps on the route stage's fresh routes (run of a59c6b3) | sign-off runs, flow logs |
+| core clock at SS | 840 ps | bank +13.4 ps signed off; signature +8.1 ps at its sign-off run (hold -2.9 ps at FF); top -5.3 ps after its tree, -22.9 ps on its global routes after repair, -260.1 ps on the route stage's fresh routes and -373.8 ps on its final database after threshold swaps, hold -121.7 ps at FF (flow's extraction, runs of be88d02 to bf4fd32) | sign-off runs, flow logs |
 | throughput | at least 500 packets per 1,000 cycles | 500.1 | bench `+test=workload` at 89.5% occupancy |
 | lost inserts at 90% occupancy | none stated | 3.9 per million in four long RTL runs; 0 in the bench's workload; model 0 (revision A), about 16 (revision B) | `doc/model.rst`, Lost inserts in the RTL against the model |
 | line and branch coverage | 90% | top 99.6% and 99.5%, both partitions 100%, no exclusions | `signoff run --only coverage` at each level, in the CI run of a0d60b0 |
@@ -58,7 +58,7 @@ Whole design:
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. The bank partition is signed off. The signature partition is routed clean to GDS and its full sign-off run fails on three listed items. The top is in detailed routing, far from timing closure, and has no GDS or sign-off run.
+The design is not signed off, and the RTL is not frozen. The bank partition is signed off. The signature partition is routed clean to GDS and its full sign-off run fails on three listed items. The top has a first routed database and GDS, with 16,124 router violations left after three passes and setup 374 ps short at SS, and its first full sign-off run is recorded below.
 
 Closed:
 - RTL of every unit at full size, lint clean. The stash has a second write port, so a new stash entry no longer cancels a kick write. This took the lost inserts at 90% from 686 to 3.9 per million (`doc/model.rst`), and its design review is rows T1 to T3 of `doc/design_review.rst`. The RTL assertions start only once a reset has acted, so gate-level runs from random or all-ones starts pass.
@@ -71,11 +71,14 @@ Closed:
 
 Open. Misses of a sign-off run stand in `signoff/pending` with their figures (the project's own checks list theirs under keys without a colon). The bank has none left. The top has had no sign-off run in this pass, so its items are listed here only:
 - Signature partition: routed clean, and its full sign-off run fails on hold at FF (-2.9 ps on three scan inputs), on 52 pins over the 320 ps slew limit at SS, and on three unbuffered inputs. All three stand in `signoff/pending`. The final stage repairs neither slew nor hold on extracted wires yet (sign-off run of a59c6b3).
-- Top (runs of 8fcb5c8 to a59c6b3, `runs/ddf_top_route.rst`): placed at 44.9% with 10.8 um edge channels. On the previous floorplan the global route sent nets around the die through full channels (a 47 um clock net took about 400 um), which the wider edges reduced: setup on the global routes after repair went from -404.8 to -19.4 ps, hold at FF is -25.0 ps, and clock-pin slew at TT is still 263 ps against 60 ps. The route stage's fresh global route of the same netlist read -438.4 ps of setup and -95.2 ps of hold, and its last repair ended congested (GRT-0116). The top's first pass therefore goes to detailed routing on those fresh routes past the timing gate; its passes ended with 34,388, 16,850 and 9,187 violations, and the route was still running at landing. No GDS, IR drop, full sign-off run or flat timing. The channels' capacity and the global route's repeatability are the work that follows.
-- Not run in this pass: `make signoff` from a clean checkout, flat timing of the whole hierarchy, the target check, and the scan shift simulation on the routed netlists.
-- RTL freeze is not declared, because the top has not been routed and may still call for RTL changes.
+- Top (runs of be88d02 to bf4fd32, `runs/ddf_top_route.rst`): built again from placement on the signature partition's routed views, whose insertion (201.4 ps) is 67 ps under the tree-stage estimate that the previous pass used. After the tree setup is -5.3 ps and hold at FF -18.0 ps. On the global routes after repair they are -22.9 and -27.2 ps, and on the route stage's fresh routes -260.1 and -58.7 ps. The detailed route stops after three passes in this first pass (37,198, 18,472 and 16,124 violations, most on M2 to M4 in the channels), and 12 wire shapes cross a partition's blockage below M7. The final database reads -373.8 ps of setup at SS after 3,910 threshold swaps and -121.7 ps of hold at FF on the flow's extraction. The worst paths end on long channel nets (308 ps of wire on the worst path's last net), not on logic depth.
+- Top clock: clock-pin slew is 250.6 ps at TT on the final database against 60 ps. One BUFx12 feeds the tap buffers of all five partitions over 131 um of channel. Routing the clock on M4 to M7 instead of M5 to M7 did not change the worst pin (`runs/ddf_top_route.rst`). A driver per tap is the next change to the top's tree script.
+- Global-route stage: on the top, the clock-slew step's resized tree buffer left `repair_design` to stop with EST-0104 (inconsistent parasitics state), also with the router in incremental mode, so the top leaves its tree as built there.
+- Signature partition ECO: one round of slew, hold and port-buffer repair on a copy of its routed database was tried and stopped after 10 router passes with 373 violations, because the router searched the whole block again (`runs/ddf_sig_eco.rst`). Nothing of it is in the flow. The trial found that the flow has no port-buffering step, which is why three inputs are unbuffered.
+- Not run in this pass: `make signoff` from a clean checkout, flat timing of the whole hierarchy, the target check, and the scan shift simulation on the routed netlists. The partitions' databases were built before the last changes to the global-route, route and final scripts, and were not run again.
+- RTL freeze is not declared. The top's first routed run shows its worst paths on channel wires, but it is 374 ps short at SS with a dirty route, and whether the RTL's structure adds to the channels' congestion is not settled.
 - Revision B is not started.
-- Weaknesses: the scrubber's deadline is not proved against every traffic sequence. No directed case places a scrub or kick read exactly two cycles before a probe's write. The specification does not state when a chain takes and releases its stash claim, and no assertion holds that an entry is claimed by at most one chain. A configuration slot read ends a kick chain instead of repeating its step (rare, not measured). STASH_INS is checked only by an assertion. The top's tree taps the signature partition by its clock-tree estimate, not its routed insertion. The flow's partition insertion (201 ps for the bank, mean over its scan flops) and sign-off's clock latency figure (250.5 ps at SS) differ, and which one the top should use is not settled. The top's tree was built on the signature partition's views of its previous floorplan (same pins, timing views from its clock-tree stage), and its detailed route reads those views too.
+- Weaknesses: the scrubber's deadline is not proved against every traffic sequence. No directed case places a scrub or kick read exactly two cycles before a probe's write. The specification does not state when a chain takes and releases its stash claim, and no assertion holds that an entry is claimed by at most one chain. A configuration slot read ends a kick chain instead of repeating its step (rare, not measured). STASH_INS is checked only by an assertion. The flow's partition insertion (201 ps for the bank, mean over its scan flops) and sign-off's clock latency figure (250.5 ps at SS) differ, and which one the top should use is not settled.
 - The locked `cells` figures are twice the requirements' estimates (`size_limits` in `signoff/pending`).
 
 ## Building and testing
