@@ -53,4 +53,6 @@ top GR, tree buffer resized  ddf_top  global route       failed                 
 top GR, routed views         ddf_top  global route       -22.9   -2,133.0   -27.2 0                               ddf_top_route.rst
 top fresh GR, routed views   ddf_top  global route       -260.1  -15,961.6  -58.7 0                               ddf_top_route.rst
 sig ECO trial, scratch       ddf_sig  detailed route                                       373 open               ddf_sig_eco.rst
+top routed, three passes     ddf_top  GDS                -373.8  -11,805.2  -121.7 0        16,124                 ddf_top_route.rst
+top sign-off, full           ddf_top  signoff FAIL       -373.8             -82.2 0        16,124                 ddf_top_route.rst
 ============================ ======== ================== ======= ========== ===== ======== ======== ============= ===============================

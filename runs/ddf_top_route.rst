@@ -145,3 +145,8 @@ clock-pin slew at TT, worst pin         250.6 ps at ``clkbuf_0_clk/A``
 The worst path, from ``u_decision.valid[6]`` to ``req_entry[207]``, has about 700 ps of logic and buffers. Its last net carries 308 ps of wire delay and 920 ps of slew into the D pin, because a BUFx6f drives 88 fF over a long channel route. The next paths (``u_engine.d3_action[0]`` to ``req_index[*]``, -293 ps) are of the same kind. These are wire and placement misses in the channels, not logic depth. No RTL change was made for them in this pass.
 
 The first sign-off run stopped in its netlist reader: insert_buffer had given 42 of the top's buffers (the ``partition_output`` buffers beside the partitions' scan outputs among them) an output net of the same name as the buffer, and Yosys refused the netlist (``Failed to detect width for identifier \partition_output5572``). The final stage now renames such nets. That step was run alone on the written database, which it changes only in those names, and the GDS was streamed again.
+
+First sign-off run
+------------------
+
+The full `signoff` run on this GDS (recorded in ``runs/signoff.csv``) ended ``SIGNOFF FAIL ddf_top (not signed off): 20 passed; failed: crossings, routing, ir, drc, lvs, slack, clocks, electrical, levels``. Its setup at SS equals the flow's own extraction (-373.8 ps). Hold at FF is -82.2 ps, worst from the signature partition's ``pkt_sig[20]`` into ``u_packet_queue``. Port skew is 105.2 ps against 42 ps. IR drop is 2.20% against the top's 2.0%, worst at bank 3, with the bumps as sources. Power is 134.0 mW. The router's leftovers give 406 LVS shorts and 14 failing DRC rule items. The bench, gate-level simulation, equivalence, coverage, mutants, power grid and placement checks passed. The shift-mode crossing entry for the resets matched nothing, because sign-off no longer searches shift mode, and was removed after the run. Every miss is in ``signoff/pending``.

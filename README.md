@@ -40,6 +40,20 @@ Signature partition (`ddf_sig`), full sign-off run: SIGNOFF FAIL, 25 checks pass
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 19 of 20 | sign-off run |
 | cells | none stated | 13,001 synthesized | sign-off run |
 
+Top (`ddf_top`), first full sign-off run on its first routed GDS (three detailed-route passes, flow of bf4fd32, sign-off configuration of bf4fd32): SIGNOFF FAIL, 20 checks passed, and crossings, routing, IR, DRC, LVS, slack, clocks, electrical and levels failed, each in `signoff/pending`.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| setup at SS / TT / FF, func | 0 ps | -373.8 / -197.4 / -124.7 ps (214 of 14,553 endpoints at SS) | sign-off run |
+| hold at SS / TT / FF | 0 ps | -80.7 / -78.9 / -82.2 ps (1,358 endpoints at FF) | sign-off run |
+| slew, capacitance | Liberty limits | 461 pins over 320 ps at SS (worst 920 ps), 3 drivers over their capacitance limit | sign-off run |
+| port skew | 42 ps | 105.2 ps at SS, 59 of 77 port registers over | sign-off run |
+| routing, LVS | clean | router rules fail on 34 of 38 items; LVS 406 shorts | sign-off run |
+| DRC | clean | 14 of 17 rule items fail (986 M4.AUX.3, 726 M4.S.1, 540 M4.S.2 among them) | sign-off run |
+| static IR drop | 2.0% at the top | 2.20% VDD, 2.18% VSS, worst at bank 3 | sign-off run, bumps as sources |
+| power | none stated | 134.0 mW | sign-off run, top workload |
+| bench, gate-level simulation, equivalence, coverage | every run passes | passed | sign-off run |
+
 Whole design:
 
 | target | limit | measured | run |
@@ -52,13 +66,13 @@ Whole design:
 | top channels | at most 12 um | 11.6 um inner, 10.8 um west and south, 8.6 um north of the banks, 11.3 um above the signature partition | top floorplan of 8fcb5c8 |
 | SLVT share | at most 25% of cells | 7.7% bank, 5.3% signature, 8.9% top synthesized | synthesis |
 | spares | 2.5% of cell area, within 20 um | 2.6% at the top, farthest 8.6 um | placement runs |
-| static IR drop | 2.5% (2.0% top, 0.5% per partition) | bank 0.39%; signature 0.26%; top not measured | sign-off runs |
+| static IR drop | 2.5% (2.0% top, 0.5% per partition) | bank 0.39%; signature 0.26%; top 2.20% on its first routed GDS | sign-off runs |
 | cells (synthesized) | planned 116,000 | 46,058: `ddf_sig` 13,001, `ddf_bank` 2,462 each, top 23,209 | synthesis |
 | slots per bucket | 3 to 5 | 4 (18 SRAMs) | `runs/synthesis_first.rst` |
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. The bank partition is signed off. The signature partition is routed clean to GDS and its full sign-off run fails on three listed items. The top has a first routed database and GDS, with 16,124 router violations left after three passes and setup 374 ps short at SS, and its first full sign-off run is recorded below.
+The design is not signed off, and the RTL is not frozen. The bank partition is signed off. The signature partition is routed clean to GDS and its full sign-off run fails on three listed items. The top has a first routed database and GDS, with 16,124 router violations left after three passes and setup 374 ps short at SS, and its first full sign-off run (SIGNOFF FAIL, 20 checks passed) is recorded in `runs/signoff.csv`.
 
 Closed:
 - RTL of every unit at full size, lint clean. The stash has a second write port, so a new stash entry no longer cancels a kick write. This took the lost inserts at 90% from 686 to 3.9 per million (`doc/model.rst`), and its design review is rows T1 to T3 of `doc/design_review.rst`. The RTL assertions start only once a reset has acted, so gate-level runs from random or all-ones starts pass.
@@ -69,13 +83,13 @@ Closed:
 - Physical flow through placement at every level, and for the partitions through the clock tree, global and detailed routing, fill, threshold swaps and GDS. The final stage reads the extracted parasitics back for each corner; before that fix its SS timing saw pin loads only (`runs/partitions_route.rst`). Every stage reruns when the content of its inputs changes. `make signoff`, `make handoff` and `make flat-timing` are written (`flow/signoff.mk`), with failing cases for their checks in CI.
 - Four-state reset check and the revision B kept-net check, in CI.
 
-Open. Misses of a sign-off run stand in `signoff/pending` with their figures (the project's own checks list theirs under keys without a colon). The bank has none left. The top has had no sign-off run in this pass, so its items are listed here only:
+Open. Misses of a sign-off run stand in `signoff/pending` with their figures (the project's own checks list theirs under keys without a colon). The bank has none left.
 - Signature partition: routed clean, and its full sign-off run fails on hold at FF (-2.9 ps on three scan inputs), on 52 pins over the 320 ps slew limit at SS, and on three unbuffered inputs. All three stand in `signoff/pending`. The final stage repairs neither slew nor hold on extracted wires yet (sign-off run of a59c6b3).
 - Top (runs of be88d02 to bf4fd32, `runs/ddf_top_route.rst`): built again from placement on the signature partition's routed views, whose insertion (201.4 ps) is 67 ps under the tree-stage estimate that the previous pass used. After the tree setup is -5.3 ps and hold at FF -18.0 ps. On the global routes after repair they are -22.9 and -27.2 ps, and on the route stage's fresh routes -260.1 and -58.7 ps. The detailed route stops after three passes in this first pass (37,198, 18,472 and 16,124 violations, most on M2 to M4 in the channels), and 12 wire shapes cross a partition's blockage below M7. The final database reads -373.8 ps of setup at SS after 3,910 threshold swaps and -121.7 ps of hold at FF on the flow's extraction. The worst paths end on long channel nets (308 ps of wire on the worst path's last net), not on logic depth.
 - Top clock: clock-pin slew is 250.6 ps at TT on the final database against 60 ps. One BUFx12 feeds the tap buffers of all five partitions over 131 um of channel. Routing the clock on M4 to M7 instead of M5 to M7 did not change the worst pin (`runs/ddf_top_route.rst`). A driver per tap is the next change to the top's tree script.
 - Global-route stage: on the top, the clock-slew step's resized tree buffer left `repair_design` to stop with EST-0104 (inconsistent parasitics state), also with the router in incremental mode, so the top leaves its tree as built there.
 - Signature partition ECO: one round of slew, hold and port-buffer repair on a copy of its routed database was tried and stopped after 10 router passes with 373 violations, because the router searched the whole block again (`runs/ddf_sig_eco.rst`). Nothing of it is in the flow. The trial found that the flow has no port-buffering step, which is why three inputs are unbuffered.
-- Not run in this pass: `make signoff` from a clean checkout, flat timing of the whole hierarchy, the target check, and the scan shift simulation on the routed netlists. The partitions' databases were built before the last changes to the global-route, route and final scripts, and were not run again.
+- Not run in this pass: `make signoff` from a clean checkout, flat timing of the whole hierarchy and the target check. The scan shift simulation on the routed netlists was started at landing and has no result. The partitions' databases were built before the last changes to the global-route, route and final scripts, and were not run again.
 - RTL freeze is not declared. The top's first routed run shows its worst paths on channel wires, but it is 374 ps short at SS with a dirty route, and whether the RTL's structure adds to the channels' congestion is not settled.
 - Revision B is not started.
 - Weaknesses: the scrubber's deadline is not proved against every traffic sequence. No directed case places a scrub or kick read exactly two cycles before a probe's write. The specification does not state when a chain takes and releases its stash claim, and no assertion holds that an entry is claimed by at most one chain. A configuration slot read ends a kick chain instead of repeating its step (rare, not measured). STASH_INS is checked only by an assertion. The flow's partition insertion (201 ps for the bank, mean over its scan flops) and sign-off's clock latency figure (250.5 ps at SS) differ, and which one the top should use is not settled.
@@ -89,7 +103,7 @@ The test command is
 
     bash .ci/run
 
-which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict and hand-off checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` (commit 76a69df, about 20 minutes beside two layout runs).
+which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict and hand-off checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` at commit bf4fd32 in 1,209 s, beside the top's sign-off run. The later commits change the records, the pending list and the top's sign-off configuration (one crossing entry removed), and CI was not run on them.
 
 Other targets:
 
