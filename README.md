@@ -89,7 +89,7 @@ Open. Misses of a sign-off run stand in `signoff/pending` with their figures (th
 - Top clock: clock-pin slew is 250.6 ps at TT on the final database against 60 ps. One BUFx12 feeds the tap buffers of all five partitions over 131 um of channel. Routing the clock on M4 to M7 instead of M5 to M7 did not change the worst pin (`runs/ddf_top_route.rst`). A driver per tap is the next change to the top's tree script.
 - Global-route stage: on the top, the clock-slew step's resized tree buffer left `repair_design` to stop with EST-0104 (inconsistent parasitics state), also with the router in incremental mode, so the top leaves its tree as built there.
 - Signature partition ECO: one round of slew, hold and port-buffer repair on a copy of its routed database was tried and stopped after 10 router passes with 373 violations, because the router searched the whole block again (`runs/ddf_sig_eco.rst`). Nothing of it is in the flow. The trial found that the flow has no port-buffering step, which is why three inputs are unbuffered.
-- Not run in this pass: `make signoff` from a clean checkout, flat timing of the whole hierarchy and the target check. The scan shift simulation on the routed netlists was started at landing and has no result. The partitions' databases were built before the last changes to the global-route, route and final scripts, and were not run again.
+- Not run in this pass: `make signoff` from a clean checkout, flat timing of the whole hierarchy and the target check. The scan shift simulation on the routed netlists ran for 16 minutes without finishing and was stopped at landing, so it has no result. The partitions' databases were built before the last changes to the global-route, route and final scripts, and were not run again.
 - RTL freeze is not declared. The top's first routed run shows its worst paths on channel wires, but it is 374 ps short at SS with a dirty route, and whether the RTL's structure adds to the channels' congestion is not settled.
 - Revision B is not started.
 - Weaknesses: the scrubber's deadline is not proved against every traffic sequence. No directed case places a scrub or kick read exactly two cycles before a probe's write. The specification does not state when a chain takes and releases its stash claim, and no assertion holds that an entry is claimed by at most one chain. A configuration slot read ends a kick chain instead of repeating its step (rare, not measured). STASH_INS is checked only by an assertion. The flow's partition insertion (201 ps for the bank, mean over its scan flops) and sign-off's clock latency figure (250.5 ps at SS) differ, and which one the top should use is not settled.
