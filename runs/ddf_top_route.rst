@@ -149,4 +149,4 @@ The first sign-off run stopped in its netlist reader: insert_buffer had given 42
 First sign-off run
 ------------------
 
-The full `signoff` run on this GDS (recorded in ``runs/signoff.csv``) ended ``SIGNOFF FAIL ddf_top (not signed off): 20 passed; failed: crossings, routing, ir, drc, lvs, slack, clocks, electrical, levels``. Its setup at SS equals the flow's own extraction (-373.8 ps). Hold at FF is -82.2 ps, worst from the signature partition's ``pkt_sig[20]`` into ``u_packet_queue``. Port skew is 105.2 ps against 42 ps. IR drop is 2.20% against the top's 2.0%, worst at bank 3, with the bumps as sources. Power is 134.0 mW. The router's leftovers give 406 LVS shorts and 14 failing DRC rule items. The bench, gate-level simulation, equivalence, coverage, mutants, power grid and placement checks passed. The shift-mode crossing entry for the resets matched nothing, because sign-off no longer searches shift mode, and was removed after the run. Every miss is in ``signoff/pending``.
+The full `signoff` run on this GDS (recorded in ``runs/signoff.csv``) ended ``SIGNOFF FAIL ddf_top (not signed off): 20 passed; failed: crossings, routing, ir, drc, lvs, slack, clocks, electrical, levels``. Its setup at SS equals the flow's own extraction (-373.8 ps). Hold at FF is -82.2 ps, worst from the signature partition's ``pkt_sig[20]`` into ``u_packet_queue``. Port skew is 105.2 ps against 42 ps. IR drop is 2.20% against the top's 2.0%, worst at bank 3, with the bumps as sources. Power is 134.0 mW. The router's leftovers give 406 LVS shorts and 14 failing DRC rule items. The bench, gate-level simulation, equivalence, coverage, mutants, power grid and placement checks passed. The shift-mode crossing entry for the resets matched nothing, because sign-off no longer searches shift mode. It was removed after the run, and `signoff run --only crossings` on the same GDS then failed only on the pending row that named it, so the row was dropped. Every miss is in ``signoff/pending``.

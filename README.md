@@ -40,7 +40,7 @@ Signature partition (`ddf_sig`), full sign-off run: SIGNOFF FAIL, 25 checks pass
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 19 of 20 | sign-off run |
 | cells | none stated | 13,001 synthesized | sign-off run |
 
-Top (`ddf_top`), first full sign-off run on its first routed GDS (three detailed-route passes, flow of bf4fd32, sign-off configuration of bf4fd32): SIGNOFF FAIL, 20 checks passed, and crossings, routing, IR, DRC, LVS, slack, clocks, electrical and levels failed, each in `signoff/pending`.
+Top (`ddf_top`), first full sign-off run on its first routed GDS (three detailed-route passes, flow of bf4fd32, sign-off configuration of bf4fd32): SIGNOFF FAIL, 20 checks passed, and crossings, routing, IR, DRC, LVS, slack, clocks, electrical and levels failed. The crossings miss was a shift-mode entry that matched nothing, since sign-off no longer searches shift mode. It was removed, and `signoff run --only crossings` on the same GDS then failed only on the stale pending row, which was dropped. The other misses are in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -80,6 +80,7 @@ Closed:
 - Self-checking top-level testbench (twelve runs) and a bench at the bank's own ports (four runs). Coverage and the mutation checks pass at every level and run in CI. The bank's mutation figure rests on its own bench, which is an extra bench and does not count at a release. The top's bench alone catches 22 of 30 and 10 of 20 there.
 - Constraints for both modes, and `signoff run --early` at every level.
 - The bank partition: routed to GDS and signed off (SIGNOFF PASS).
+- The top: routed to GDS on the partitions' routed views and run through `signoff` in full once (SIGNOFF FAIL, 20 checks passed, flow of bf4fd32). Its routed database is a first pass with router violations left.
 - Physical flow through placement at every level, and for the partitions through the clock tree, global and detailed routing, fill, threshold swaps and GDS. The final stage reads the extracted parasitics back for each corner; before that fix its SS timing saw pin loads only (`runs/partitions_route.rst`). Every stage reruns when the content of its inputs changes. `make signoff`, `make handoff` and `make flat-timing` are written (`flow/signoff.mk`), with failing cases for their checks in CI.
 - Four-state reset check and the revision B kept-net check, in CI.
 
