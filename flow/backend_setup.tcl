@@ -152,6 +152,8 @@ proc report_stage {stage} {
   puts [format "hold at FF: WNS %.1f ps, TNS %.1f ps" \
     [expr {[sta::worst_slack_scene $ff min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $ff min] * 1e12}]]
   puts [format "hold at SS: WNS %.1f ps" [expr {[sta::worst_slack_scene $ss min] * 1e12}]]
+  puts [format "pins over their limit: slew %d, capacitance %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
   # latency and skew over every flop, then over the flops on port paths
   set flops [flop_clock_pins]

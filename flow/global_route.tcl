@@ -47,7 +47,10 @@ if {$level != "ddf_top"} {
 # Setup and hold again on the global routes. The incremental router did
 # not finish in 20 minutes after the signature partition's repair, so the
 # changed nets are left for the next stage, which routes every net afresh.
-repair_design
+# The detailed routes run longer than these, and the signature partition's
+# sign-off run found 52 pins over the slew limit at SS where this stage had
+# left none, so slew and capacitance keep a margin of 20%.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 # The bank's hold at FF read 18 ps worse once extracted than on its global
 # routes (-8.7 ps against +9.2), so it keeps 20 ps in hand here.

@@ -35,6 +35,15 @@ set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $placement_density
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every digital port and the logic. Hold
+# and design repair had left some inputs without one (the signature
+# partition's hdr_last and hdr_valid, the top's resets and vrd_ready), so
+# every input gets a buffer at its pin here. buffer_ports leaves out
+# clocks and inputs under case analysis (scan_en, which repair_design
+# buffers below), and the scan stitch buffers the chains' own inputs.
+buffer_ports -inputs
+
 # SPARES AND CHAINS
 source flow/spares.tcl
 source flow/scan_stitch.tcl

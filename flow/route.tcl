@@ -33,11 +33,21 @@ report_stage "global routes over the repaired netlist"
 # here are routed incrementally. On the top this repair moved enough cells
 # that the incremental route ended congested (GRT-0116), so the top's
 # first full pass goes on with its fresh routes as they are.
+# Slew and capacitance are repaired here too, with a margin: the first
+# routed signature partition had 52 pins over the slew limit at SS, none
+# of them seen on the previous stage's routes. The hold margin is 15 ps:
+# extraction took the signature partition's 5 ps and 2.9 ps more, and
+# flat timing reads hold inside a block some 5 ps worse than the block
+# alone.
 set gated [dict get {ddf_bank 1 ddf_sig 1 ddf_top 0} $level]
-if {$gated && ([sta::worst_slack_scene [sta::find_scene ss] max] < 0 || [sta::worst_slack_scene [sta::find_scene ff] min] < 0)} {
+set design_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "pins over their slew or capacitance limit on the fresh routes: $design_misses"
+if {$gated && ([sta::worst_slack_scene [sta::find_scene ss] max] < 0 || [sta::worst_slack_scene [sta::find_scene ff] min] < 15e-12
+    || $design_misses > 0)} {
   global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 10
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $build_dir/logs/6_congestion_last.rpt

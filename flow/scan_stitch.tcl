@@ -119,6 +119,27 @@ foreach domain $chain_domains {
       set previous [odb::dbNet_create $block $scan_in_name]
       $scan_in connect $previous
     }
+    # The scan input gets a buffer at its pin too, as every other input
+    # has. One that the port buffering left on the net is used.
+    set port_loads [$previous getITerms]
+    if {[llength $port_loads] == 1 && [string match "BUF*" [[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+      set previous [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+      if {$previous == "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in_port_[llength $chain_report]"]
+        [[[lindex $port_loads 0] getInst] findITerm Y] connect $previous
+      }
+    } elseif {[llength $port_loads] == 0} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] \
+        "scan_in_buffer_[llength $chain_report]"]
+      [$buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block "scan_in_port_[llength $chain_report]"]
+      [$buffer findITerm Y] connect $previous
+      set pin_box [$scan_in getBBox]
+      $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+      $buffer setPlacementStatus PLACED
+    } else {
+      error "$scan_in_name already drives [llength $port_loads] pins before the stitch"
+    }
     foreach inst $piece {
       set shift_in [$inst findITerm SI]
       $shift_in disconnect
