@@ -122,7 +122,7 @@ foreach domain $chain_domains {
     # The scan input gets a buffer at its pin too, as every other input
     # has. One that the port buffering left on the net is used.
     set port_loads [$previous getITerms]
-    if {[llength $port_loads] == 1 && [string match "BUF*" [[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    if {[llength $port_loads] == 1 && [string match "BUF*" [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
       set previous [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
       if {$previous == "NULL"} {
         set previous [odb::dbNet_create $block "scan_in_port_[llength $chain_report]"]
