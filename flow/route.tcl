@@ -29,28 +29,35 @@ report_stage "global routes over the repaired netlist"
 
 # LAST REPAIR
 # The fresh routes differ from those the previous stage repaired on, and
-# the bank's hold at FF fell from +10.6 to -14.2 ps. The few nets changed
-# here are routed incrementally. On the top this repair moved enough cells
-# that the incremental route ended congested (GRT-0116), so the top's
-# first full pass goes on with its fresh routes as they are.
+# the bank's hold at FF fell from +10.6 to -14.2 ps. The nets changed here
+# are routed incrementally.
 # Slew and capacitance are repaired here too, with a margin: the first
 # routed signature partition had 52 pins over the slew limit at SS, none
 # of them seen on the previous stage's routes. The hold margin is 15 ps:
 # extraction took the signature partition's 5 ps and 2.9 ps more, and
 # flat timing reads hold inside a block some 5 ps worse than the block
 # alone.
+# The top's first routed run skipped this repair, because its
+# incremental route had ended congested (GRT-0116), and reached sign-off
+# with 461 pins over the slew limit and hold at -82 ps. The top now
+# repairs too, and any overflow that its incremental route leaves goes to
+# the detailed router.
 set gated [dict get {ddf_bank 1 ddf_sig 1 ddf_top 0} $level]
 set design_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "pins over their slew or capacitance limit on the fresh routes: $design_misses"
-if {$gated && ([sta::worst_slack_scene [sta::find_scene ss] max] < 0 || [sta::worst_slack_scene [sta::find_scene ff] min] < 15e-12
-    || $design_misses > 0)} {
+if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0 || [sta::worst_slack_scene [sta::find_scene ff] min] < 15e-12
+    || $design_misses > 0} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 15 -max_buffer_percent 10
   detailed_placement
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $build_dir/logs/6_congestion_last.rpt
+  if {$gated} {
+    global_route -end_incremental -congestion_report_file $build_dir/logs/6_congestion_last.rpt
+  } else {
+    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/logs/6_congestion_last.rpt
+  }
   estimate_parasitics -global_routing
   report_stage "after the last repair"
 }
