@@ -43,10 +43,18 @@ report_stage "global routes over the repaired netlist"
 # repairs too, and any overflow that its incremental route leaves goes to
 # the detailed router.
 set gated [dict get {ddf_bank 1 ddf_sig 1 ddf_top 0} $level]
-set design_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "pins over their slew or capacitance limit on the fresh routes: $design_misses"
-if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0 || [sta::worst_slack_scene [sta::find_scene ff] min] < 15e-12
-    || $design_misses > 0} {
+# A second round follows when the first leaves a miss: on the signature
+# partition the first round's 910 hold buffers moved cells up to 44 um in
+# legalization, which left 10 pins over the slew limit and hold at
+# -0.4 ps.
+set hold_floor 15e-12
+for {set round 0} {$round < 2} {incr round} {
+  set design_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "pins over their slew or capacitance limit before round $round of the last repair: $design_misses"
+  if {[sta::worst_slack_scene [sta::find_scene ss] max] >= 0 && [sta::worst_slack_scene [sta::find_scene ff] min] >= $hold_floor
+      && $design_misses == 0} {
+    break
+  }
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100
@@ -59,7 +67,8 @@ if {[sta::worst_slack_scene [sta::find_scene ss] max] < 0 || [sta::worst_slack_s
     global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/logs/6_congestion_last.rpt
   }
   estimate_parasitics -global_routing
-  report_stage "after the last repair"
+  report_stage "after the last repair, round $round"
+  set hold_floor 0.0
 }
 
 # GATE TO DETAILED ROUTING
