@@ -121,58 +121,15 @@ report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_
 report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
   >> $build_dir/logs/6_final_paths.rpt
 
-# SETUP MARGIN BY THRESHOLD SWAP
-# The bank's worst path missed by 16 ps on weak drivers of long wires,
-# which the repair on global routes had seen as met. Cells on paths with
-# less than 10 ps of setup slack take the SLVT cell of the same size, which
-# has the same footprint and pins, so no wire moves. The list is applied to
-# the written database by flow/final_swap.tcl, because extraction has
-# already altered this session's wires.
-set swap_margin 10.0
-set swaps {}
-for {set pass 0} {$pass < 4} {incr pass} {
-  set swapped 0
-  foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max [expr {$swap_margin * 1e-12}]] {
-    foreach point [[$path_end path] pins] {
-      if {[catch {sta::sta_to_db_pin $point} db_pin] || $db_pin == "NULL"} {
-        continue
-      }
-      set inst [$db_pin getInst]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem] || [dict exists $swaps [$inst getName]]} {
-        continue
-      }
-      set drives_clock 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK"} {
-          set drives_clock 1
-        }
-      }
-      if {$drives_clock} {
-        continue
-      }
-      set faster [[ord::get_db] findMaster ${stem}SL]
-      if {$faster == "NULL"} {
-        continue
-      }
-      $inst swapMaster $faster
-      dict set swaps [$inst getName] ${stem}SL
-      incr swapped
-    }
-  }
-  puts [format "threshold swap, pass %d: %d cells, setup WNS at SS %.1f ps" $pass $swapped \
-    [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]]
-  if {$swapped == 0} {
-    break
-  }
-}
-
 # LATE PORT REGISTERS
+# These clock swaps go first, so that the setup swaps below see the
+# clocks as they end: done after them, they clocked the bank's response
+# registers earlier and took its setup from +6.8 to -13.5 ps.
 # Sign-off holds registers on port paths within 42 ps of the mean clock
 # arrival, and the bank's response registers behind their clock gate came
 # out 43 ps late. Up to three clock cells above a register more than 35 ps
 # late take their SLVT cell too.
+set swaps {}
 set flops {}
 foreach pin [all_registers -clock_pins] {
   if {[string match "SDFH*" [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -218,6 +175,53 @@ foreach pin $flops {
   }
 }
 puts "late port registers: $clock_swaps clock cells swapped"
+
+# SETUP MARGIN BY THRESHOLD SWAP
+# The bank's worst path missed by 16 ps on weak drivers of long wires,
+# which the repair on global routes had seen as met. Cells on paths with
+# less than 10 ps of setup slack take the SLVT cell of the same size, which
+# has the same footprint and pins, so no wire moves. The list is applied to
+# the written database by flow/final_swap.tcl, because extraction has
+# already altered this session's wires.
+set swap_margin 10.0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max [expr {$swap_margin * 1e-12}]] {
+    foreach point [[$path_end path] pins] {
+      if {[catch {sta::sta_to_db_pin $point} db_pin] || $db_pin == "NULL"} {
+        continue
+      }
+      set inst [$db_pin getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem] || [dict exists $swaps [$inst getName]]} {
+        continue
+      }
+      set drives_clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK"} {
+          set drives_clock 1
+        }
+      }
+      if {$drives_clock} {
+        continue
+      }
+      set faster [[ord::get_db] findMaster ${stem}SL]
+      if {$faster == "NULL"} {
+        continue
+      }
+      $inst swapMaster $faster
+      dict set swaps [$inst getName] ${stem}SL
+      incr swapped
+    }
+  }
+  puts [format "threshold swap, pass %d: %d cells, setup WNS at SS %.1f ps" $pass $swapped \
+    [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]]
+  if {$swapped == 0} {
+    break
+  }
+}
+
 report_stage "after threshold swaps, extracted"
 set swap_file [open $build_dir/6_final_swaps.txt w]
 dict for {name master} $swaps {
