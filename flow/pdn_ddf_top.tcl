@@ -17,10 +17,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offs
 
 # UPPER MESH
 # M7 straps are one track wide on the two free tracks of a triple, VSS on
-# the first and VDD on the second, a pair every 14 triples (2.688 um). The
+# the first and VDD on the second, a pair every 7 triples (1.344 um). The
 # offset is the centre of the VSS strap from the core edge, which sits on
-# a triple boundary.
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 2.688 -offset 0.080 -starts_with GROUND
+# a triple boundary. With a pair every 14 triples the top's first routed
+# GDS dropped 2.20% on VDD at bank 3 against 2.0%; the same grid solved
+# with half the M7 sheet resistance dropped 1.79%, and with half the V6
+# or M8 resistance 2.10% and 2.17%, so the straps on M7 are doubled. M7
+# carried 3% of the top's global routes.
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 1.344 -offset 0.080 -starts_with GROUND
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 
