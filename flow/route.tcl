@@ -37,11 +37,12 @@ report_stage "global routes over the repaired netlist"
 # extraction took the signature partition's 5 ps and 2.9 ps more, and
 # flat timing reads hold inside a block some 5 ps worse than the block
 # alone.
-# The top's first routed run skipped this repair, because its
-# incremental route had ended congested (GRT-0116), and reached sign-off
-# with 461 pins over the slew limit and hold at -82 ps. The top now
-# repairs too, and any overflow that its incremental route leaves goes to
-# the detailed router.
+# The top skips this repair. Its first routed run's incremental route
+# ended congested (GRT-0116). With overflow allowed, the second run's
+# setup repair stopped at once in the incremental router with
+# [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed,
+# usage=65535 (a counter below zero), at a channel edge. The top goes on
+# with its fresh routes as they are, and sign-off counts what is left.
 set gated [dict get {ddf_bank 1 ddf_sig 1 ddf_top 0} $level]
 # A second round follows when the first leaves a miss: on the signature
 # partition the first round's 910 hold buffers moved cells up to 44 um in
@@ -51,8 +52,8 @@ set hold_floor 15e-12
 for {set round 0} {$round < 2} {incr round} {
   set design_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts "pins over their slew or capacitance limit before round $round of the last repair: $design_misses"
-  if {[sta::worst_slack_scene [sta::find_scene ss] max] >= 0 && [sta::worst_slack_scene [sta::find_scene ff] min] >= $hold_floor
-      && $design_misses == 0} {
+  if {!$gated || ([sta::worst_slack_scene [sta::find_scene ss] max] >= 0
+      && [sta::worst_slack_scene [sta::find_scene ff] min] >= $hold_floor && $design_misses == 0)} {
     break
   }
   global_route -start_incremental
@@ -61,11 +62,7 @@ for {set round 0} {$round < 2} {incr round} {
   repair_timing -hold -hold_margin 15 -max_buffer_percent 10
   detailed_placement
   check_placement -verbose
-  if {$gated} {
-    global_route -end_incremental -congestion_report_file $build_dir/logs/6_congestion_last.rpt
-  } else {
-    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/logs/6_congestion_last.rpt
-  }
+  global_route -end_incremental -congestion_report_file $build_dir/logs/6_congestion_last.rpt
   estimate_parasitics -global_routing
   report_stage "after the last repair, round $round"
   set hold_floor 0.0
