@@ -3,56 +3,69 @@ Runs
 
 One row for each run of the physical flow that was kept or that decided something. Slack is setup slack at SS 0.63 V 100 C with the SDC's 5% derates and 25 ps uncertainty, on ideal clocks and placement estimates of the wires. The SRAM views are typical only and the top reads its partitions from abstracts of their placed state, so every figure is an estimate. Hold, overflow and DRC are left blank until the flow reaches the clock tree and routing. From the clock tree on, slack is read on the propagated tree, hold is the worst hold slack at FF, and the partitions' figures come from one session with SS, TT and FF loaded, on the flow's own extraction once routed. Until db3fbe1 that extraction annotated only one of the three corners, so the routed rows before it read SS setup far too well (the bank's worst path +139 ps against -16.1 ps at sign-off). The sign-off row gives the sign-off run's own figures (its extraction, each corner alone).
 
-============================ ======== ================== ======= ========== ===== ======== ======== ============= ===============================
-run                          level    stage reached      WNS ps  TNS ps     hold  overflow DRC      cell area um2 record
-============================ ======== ================== ======= ========== ===== ======== ======== ============= ===============================
-sig placement, first         ddf_sig  global placement   crashed crashed                                          ddf_sig_place_crash.rst
-sig placement                ddf_sig  detailed placement +17.2   0                                  2280.2        ddf_sig_place_crash.rst
-bank placement               ddf_bank detailed placement +65.3   0                                  475.0
-bank CI stop                 ddf_bank legalized global   +65.3   0                                  475.0
-top grid, first              ddf_top  power grid         failed                                                   ddf_top_pdn_reserved_tracks.rst
-top placement, first         ddf_top  detailed placement -171.7  -116,717.6                         4448.8        ddf_top_place.rst
-top placement, second        ddf_top  detailed placement -183.0  -138,133.0                         4472.7        ddf_top_place.rst
-top placement, committed SDC ddf_top  detailed placement -183.0  -138,133.0                         4472.7        ddf_top_place.rst
-first synthesis              ddf_bank synthesis                                                     385.7         synthesis_first.rst
-first synthesis              ddf_sig  synthesis                                                     2066.9        synthesis_first.rst
-second synthesis             ddf_top  synthesis                                                     3554.4        synthesis_first.rst
-top placement, RTL fix       ddf_top  detailed placement -0.05   -0.05                              4369.8        ddf_top_place_rtl_fix.rst
-bank clock tree              ddf_bank clock tree         0.0     0          10.1                    533.4         ddf_bank_route_congestion.rst
-bank global route, first     ddf_bank global route                                148               559.5         ddf_bank_route_congestion.rst
-bank global route            ddf_bank global route                                17                533.4         ddf_bank_route_congestion.rst
-sig clock tree               ddf_sig  clock tree         0.0     0          9.5                     2366.2        ddf_sig_route.rst
-sig global route             ddf_sig  global route       -4.2    -7.1       -34   0                 2366.2        ddf_sig_route.rst
-top placement, hooks kept    ddf_top  detailed placement -23.8   -232.8                             4386.8        ddf_top_place_rtl_fix.rst
-bank routed, first           ddf_bank detailed route     0.0     0          -8.7  0        DRT-0255               partitions_route.rst
-bank routed, band 4.2 um     ddf_bank detailed route     0.0     0          -8.7  0        0                      partitions_route.rst
-bank ECO on routed db        ddf_bank detailed route                                       505 open               partitions_route.rst
-bank final, hold margin 20   ddf_bank GDS                0.0     0          -8.5  0        0                      partitions_route.rst
-bank sign-off, full          ddf_bank signoff OPEN       -15.5   -15.5      +10.1 0        0        527.8         partitions_route.rst
-sig fresh route, 30 rounds   ddf_sig  global route                                164                             partitions_route.rst
-bank GR, scan_en buffered    ddf_bank global route                                120                             partitions_route.rst
-bank fresh route, M5-M6 full ddf_bank global route                                54                              partitions_route.rst
-bank routed, M6 pairs 5.4 um ddf_bank GDS                0.0     0          +5.7  0        0                      partitions_route.rst
-bank sign-off, before swaps  ddf_bank signoff FAIL       -16.1   -16.1      +4.9  0        0        556.5         partitions_route.rst
-bank sign-off, swaps         ddf_bank signoff PASS       +13.4   0          +4.9  0        0        556.5         partitions_route.rst
-top placement, 8.64 um edges ddf_top  detailed placement -1.1    -1.6                               4746.2        ddf_top_route.rst
-top tree, useful skew        ddf_top  clock tree         -16.5   -157.7     -31.6                                 ddf_top_route.rst
-top tree, skew held off      ddf_top  clock tree         -31.6   -4,656.3   +9.9                                  ddf_top_route.rst
-top global route             ddf_top  global route                                4046                            ddf_top_route.rst
-top placement, 10.8 um edges ddf_top  detailed placement -14.2   -179.2                                           ddf_top_route.rst
-top tree, 10.8 um edges      ddf_top  clock tree         -1.3    -8.0       -39.1                                 ddf_top_route.rst
-top GR, 10.8 um edges        ddf_top  global route       -19.4   -127.6     -25.0 0                               ddf_top_route.rst
-top fresh GR, route stage    ddf_top  global route       -438.4  -8,637.5   -95.2 0                               ddf_top_route.rst
-top last repair              ddf_top  global route                                GRT-0116                        ddf_top_route.rst
-sig route, 12-pass cap       ddf_sig  detailed route                              0        292                    ddf_sig_escape_band.rst
-sig GR, band rows removed    ddf_sig  global route       0.0     0          +10.1 0                               ddf_sig_escape_band.rst
-sig routed, band rows out    ddf_sig  GDS                0.0     0          -2.9  0        0                      ddf_sig_escape_band.rst
-sig sign-off, full           ddf_sig  signoff FAIL       +8.1    0          -2.9  0        0        2423.7        ddf_sig_escape_band.rst
-top tree, routed views       ddf_top  clock tree         -5.3    -29.9      -18.0                                 ddf_top_route.rst
-top GR, tree buffer resized  ddf_top  global route       failed                                                   ddf_top_route.rst
-top GR, routed views         ddf_top  global route       -22.9   -2,133.0   -27.2 0                               ddf_top_route.rst
-top fresh GR, routed views   ddf_top  global route       -260.1  -15,961.6  -58.7 0                               ddf_top_route.rst
-sig ECO trial, scratch       ddf_sig  detailed route                                       373 open               ddf_sig_eco.rst
-top routed, three passes     ddf_top  GDS                -373.8  -11,805.2  -121.7 0        16,124                 ddf_top_route.rst
-top sign-off, full           ddf_top  signoff FAIL       -373.8             -82.2 0        16,124                 ddf_top_route.rst
-============================ ======== ================== ======= ========== ===== ======== ======== ============= ===============================
+============================ ======== ================== ======== ========== ====== ======== ======== ============= ===============================
+run                          level    stage reached      WNS ps   TNS ps     hold   overflow DRC      cell area um2 record
+============================ ======== ================== ======== ========== ====== ======== ======== ============= ===============================
+sig placement, first         ddf_sig  global placement   crashed  crashed                                           ddf_sig_place_crash.rst
+sig placement                ddf_sig  detailed placement +17.2    0                                   2280.2        ddf_sig_place_crash.rst
+bank placement               ddf_bank detailed placement +65.3    0                                   475.0
+bank CI stop                 ddf_bank legalized global   +65.3    0                                   475.0
+top grid, first              ddf_top  power grid         failed                                                     ddf_top_pdn_reserved_tracks.rst
+top placement, first         ddf_top  detailed placement -171.7   -116,717.6                          4448.8        ddf_top_place.rst
+top placement, second        ddf_top  detailed placement -183.0   -138,133.0                          4472.7        ddf_top_place.rst
+top placement, committed SDC ddf_top  detailed placement -183.0   -138,133.0                          4472.7        ddf_top_place.rst
+first synthesis              ddf_bank synthesis                                                       385.7         synthesis_first.rst
+first synthesis              ddf_sig  synthesis                                                       2066.9        synthesis_first.rst
+second synthesis             ddf_top  synthesis                                                       3554.4        synthesis_first.rst
+top placement, RTL fix       ddf_top  detailed placement -0.05    -0.05                               4369.8        ddf_top_place_rtl_fix.rst
+bank clock tree              ddf_bank clock tree         0.0      0          10.1                     533.4         ddf_bank_route_congestion.rst
+bank global route, first     ddf_bank global route                                  148               559.5         ddf_bank_route_congestion.rst
+bank global route            ddf_bank global route                                  17                533.4         ddf_bank_route_congestion.rst
+sig clock tree               ddf_sig  clock tree         0.0      0          9.5                      2366.2        ddf_sig_route.rst
+sig global route             ddf_sig  global route       -4.2     -7.1       -34    0                 2366.2        ddf_sig_route.rst
+top placement, hooks kept    ddf_top  detailed placement -23.8    -232.8                              4386.8        ddf_top_place_rtl_fix.rst
+bank routed, first           ddf_bank detailed route     0.0      0          -8.7   0        DRT-0255               partitions_route.rst
+bank routed, band 4.2 um     ddf_bank detailed route     0.0      0          -8.7   0        0                      partitions_route.rst
+bank ECO on routed db        ddf_bank detailed route                                         505 open               partitions_route.rst
+bank final, hold margin 20   ddf_bank GDS                0.0      0          -8.5   0        0                      partitions_route.rst
+bank sign-off, full          ddf_bank signoff OPEN       -15.5    -15.5      +10.1  0        0        527.8         partitions_route.rst
+sig fresh route, 30 rounds   ddf_sig  global route                                  164                             partitions_route.rst
+bank GR, scan_en buffered    ddf_bank global route                                  120                             partitions_route.rst
+bank fresh route, M5-M6 full ddf_bank global route                                  54                              partitions_route.rst
+bank routed, M6 pairs 5.4 um ddf_bank GDS                0.0      0          +5.7   0        0                      partitions_route.rst
+bank sign-off, before swaps  ddf_bank signoff FAIL       -16.1    -16.1      +4.9   0        0        556.5         partitions_route.rst
+bank sign-off, swaps         ddf_bank signoff PASS       +13.4    0          +4.9   0        0        556.5         partitions_route.rst
+top placement, 8.64 um edges ddf_top  detailed placement -1.1     -1.6                                4746.2        ddf_top_route.rst
+top tree, useful skew        ddf_top  clock tree         -16.5    -157.7     -31.6                                  ddf_top_route.rst
+top tree, skew held off      ddf_top  clock tree         -31.6    -4,656.3   +9.9                                   ddf_top_route.rst
+top global route             ddf_top  global route                                  4046                            ddf_top_route.rst
+top placement, 10.8 um edges ddf_top  detailed placement -14.2    -179.2                                            ddf_top_route.rst
+top tree, 10.8 um edges      ddf_top  clock tree         -1.3     -8.0       -39.1                                  ddf_top_route.rst
+top GR, 10.8 um edges        ddf_top  global route       -19.4    -127.6     -25.0  0                               ddf_top_route.rst
+top fresh GR, route stage    ddf_top  global route       -438.4   -8,637.5   -95.2  0                               ddf_top_route.rst
+top last repair              ddf_top  global route                                  GRT-0116                        ddf_top_route.rst
+sig route, 12-pass cap       ddf_sig  detailed route                                0        292                    ddf_sig_escape_band.rst
+sig GR, band rows removed    ddf_sig  global route       0.0      0          +10.1  0                               ddf_sig_escape_band.rst
+sig routed, band rows out    ddf_sig  GDS                0.0      0          -2.9   0        0                      ddf_sig_escape_band.rst
+sig sign-off, full           ddf_sig  signoff FAIL       +8.1     0          -2.9   0        0        2423.7        ddf_sig_escape_band.rst
+top tree, routed views       ddf_top  clock tree         -5.3     -29.9      -18.0                                  ddf_top_route.rst
+top GR, tree buffer resized  ddf_top  global route       failed                                                     ddf_top_route.rst
+top GR, routed views         ddf_top  global route       -22.9    -2,133.0   -27.2  0                               ddf_top_route.rst
+top fresh GR, routed views   ddf_top  global route       -260.1   -15,961.6  -58.7  0                               ddf_top_route.rst
+sig ECO trial, scratch       ddf_sig  detailed route                                         373 open               ddf_sig_eco.rst
+top routed, three passes     ddf_top  GDS                -373.8   -11,805.2  -121.7 0        16,124                 ddf_top_route.rst
+top sign-off, full           ddf_top  signoff FAIL       -373.8              -82.2  0        16,124                 ddf_top_route.rst
+flat timing, first GDS set   all      flat sta, SS       -574.3   -16,012.4  -66.4                                   second_pass.rst
+bank second pass, final      ddf_bank GDS                0.0      0          +17.0  0        0                      second_pass.rst
+bank sign-off, second pass   ddf_bank signoff PASS       +5.9     0          +17.0  0        0        564.1         second_pass.rst
+sig fresh GR, second pass    ddf_sig  global route       0.0      0          -24.7  0                               second_pass.rst
+sig last repair, two rounds  ddf_sig  global route       0.0      0          +15.0  0                               second_pass.rst
+top tree, second pass        ddf_top  clock tree         -5.3     -29.9      -18.0                                  second_pass.rst
+top GR, second pass          ddf_top  global route       -42.3    -6,775.6   -41.3  0                               second_pass.rst
+top fresh GR, second pass    ddf_top  global route       -219.0   -29,576.2  -43.1  0                               second_pass.rst
+top last repair              ddf_top  global route       GRT-0228                                                   second_pass.rst
+top port-register trial      ddf_top  global route       EST-0104                                                   second_pass.rst
+top routed, second pass      ddf_top  GDS                -260.8   -11,270.4  -72.5  0        15,943                 second_pass.rst
+top sign-off, second pass    ddf_top  signoff FAIL       -260.8              -52.8  0        15,943                 second_pass.rst
+sig routed, second pass      ddf_sig  detailed route                                0        3 open                 second_pass.rst
+============================ ======== ================== ======== ========== ====== ======== ======== ============= ===============================
