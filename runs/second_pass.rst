@@ -170,6 +170,6 @@ What follows
 
 - Let the signature partition's detailed route end (it was left running), then its final stage, views and a recorded full sign-off run.
 - Rebuild the top from its power grid on the partitions' second-pass views, with the doubled M7 straps, and run it through a recorded sign-off run in the project's own build.
-- The top's channels: its detailed route leaves about 16,000 violations after three passes, most on M2 to M4 at the channel crossing, where the issue registers of all four banks and the decision meet. The fresh global route's detours and the route stage's failing repair (GRT-0228) come from the same place. Reducing the demand there (placement padding, the decision's fan-out into the issue multiplexers) is the next thing to judge at global route.
+- The top's channels: of the 15,943 violations left after three passes (the router's report, each marker counted at its centre), the north and south edge channels hold 6,737, the channel crossing (x 180 to 215, y 50 to 77 um) 4,282, the vertical channels elsewhere 2,543 and the central horizontal channel elsewhere 1,963. By 20 um tile, the worst lie at the crossing (x 200 to 220, y 60 to 80 um: 2,464), where the issue registers of all four banks and the decision meet, and at the signature partition's north-east corner (x 80 to 100, y 100 to 120 um: 2,180). The fresh global route's detours and the route stage's failing repair (GRT-0228) come from the same channels. Reducing the demand there (placement padding, the decision's fan-out into the issue multiplexers) is the next thing to judge at global route.
 - Hold at the top's boundary: the partitions' clock pins lead the mean of the top's registers, while the registers that capture from the partitions sit behind clock gates and come out later.
 - ``make signoff`` from a clean checkout: the signature partition's detailed route alone ran over 4 h in this pass, so a clean run, with the top after it, takes more than eight hours as the flow stands.
