@@ -60,7 +60,7 @@ Whole design:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 840 ps | bank +5.9 ps signed off (second pass); signature +8.1 ps at its first routed run's sign-off (hold -2.9 ps at FF); top, second pass: -5.3 ps after its tree, -42.3 ps on its global routes after repair, -219.0 ps on the route stage's fresh routes and -260.8 ps on its final database after 3,295 threshold swaps, hold -72.5 ps at FF (flow's extraction) | sign-off runs, flow logs of the second pass |
+| core clock at SS | 840 ps | bank +5.9 ps signed off (second pass, 433240b); signature +8.1 ps at its first routed run's sign-off (21ced9c; hold -2.9 ps at FF); top, second pass (flow of 8ca756f with the route stage of 44d113c and the final stage of 74ee5a1): -5.3 ps after its tree, -42.3 ps on its global routes after repair, -219.0 ps on the route stage's fresh routes and -260.8 ps on its final database after 3,295 threshold swaps, hold -72.5 ps at FF (flow's extraction) | sign-off runs, flow logs of the second pass |
 | flat timing, whole hierarchy | 0 ps | setup -574.3 / -374.0 / -207.6 ps, hold -29.6 / -42.1 / -66.4 ps at SS / TT / FF, on the first pass's GDS set | `make flat-timing`, `runs/second_pass.rst` |
 | scan shift through every chain | every chain shifts | nine chains (3,393 to 8 flops) passed in 3,649 cycles, on the first pass's routed netlists | `scripts/scan_shift.py`, `runs/second_pass.rst` |
 | throughput | at least 500 packets per 1,000 cycles | 500.1 | bench `+test=workload` at 89.5% occupancy |
@@ -70,7 +70,7 @@ Whole design:
 | top channels | at most 12 um | 11.6 um inner, 10.8 um west and south, 8.6 um north of the banks, 11.3 um above the signature partition | top floorplan of 8fcb5c8 |
 | SLVT share | at most 25% of cells | 7.7% bank, 5.3% signature, 8.9% top synthesized | synthesis |
 | spares | 2.5% of cell area, within 20 um | 2.6% at the top, farthest 8.6 um | placement runs |
-| static IR drop | 2.5% (2.0% top, 0.5% per partition) | bank 0.40% (second pass); signature 0.26% (first routed run); top 2.20% on its first routed GDS (the second pass's run counted no partition power) | sign-off runs |
+| static IR drop | 2.5% (2.0% top, 0.5% per partition) | bank 0.40% (second pass, recorded at 433240b); signature 0.26% (first routed run, recorded at 21ced9c); top 2.20% on its first routed GDS (recorded at 973ad76; the second pass's run counted no partition power) | sign-off runs |
 | cells (synthesized) | planned 116,000 | 46,058: `ddf_sig` 13,001, `ddf_bank` 2,462 each, top 23,209 | synthesis |
 | slots per bucket | 3 to 5 | 4 (18 SRAMs) | `runs/synthesis_first.rst` |
 
