@@ -91,7 +91,13 @@ if {$setup_wns < -20.0 || $hold_wns < -5.0} {
 # and 9,187 violations after the first three), so its first full pass ends
 # after the router's iteration 2, its third pass, and takes what is left on
 # to the GDS, where sign-off counts it.
-set passes [dict get {ddf_bank 64 ddf_sig 64 ddf_top 2} $level]
+# The signature partition's second-pass route, with the 1,052 buffers of
+# the last repair (986 for hold; its worst hold endpoints were the profile
+# macros' write-data pins, whose hold time is 50 ps), had 3 violations left from its
+# 36th pass on, and passes 37 to 47 took up to 36 minutes each on one
+# thread without removing any. It stops after its 40th pass (the
+# router's iteration 39), and what is left goes on to the GDS.
+set passes [dict get {ddf_bank 64 ddf_sig 39 ddf_top 2} $level]
 detailed_route -output_drc $build_dir/logs/6_route_drc.rpt -output_maze $build_dir/logs/6_route_maze.log \
   -droute_end_iter $passes -verbose 1
 set violations 0
