@@ -88,6 +88,16 @@ detailed_placement
 # register to the macro, which has most of a period to spare, gives up
 # that time. A buffer beside each clock pin keeps the long branch off the
 # pin's slew.
+# A macro whose nearest clock gate is farther than 50 um is hung on the
+# tree's root net instead, through a BUFx12 halfway between the root
+# buffer and the pin. The signature partition's profile macros lie 64 and
+# 82 um from theirs: the global-route stage's slew repair split that long
+# branch, and on the route stage's fresh routes the macros were clocked
+# 46 ps after their write-data registers at FF, so hold at their 50 ps
+# pins took 986 buffers (593 endpoints, -24.7 ps). Built this way in a
+# scratch run from the same placement, the macros were clocked 28 to 30 ps
+# ahead of the flops' mean at FF on those fresh routes, hold was +9.0 ps
+# and setup met, with 43.2 ps of clock-pin slew at TT at worst.
 proc ungated {net} {
   while {1} {
     if {[llength [$net getBTerms]] > 0} {
@@ -123,6 +133,20 @@ if {[llength $gate_branches] == 0} {
   error "no ungated branch that feeds a clock gate was found"
 }
 
+proc root_buffer {block} {
+  set buffers {}
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  if {[llength $buffers] != 1} {
+    error "the clock port drives [llength $buffers] tree buffers, not one root buffer"
+  }
+  return [lindex $buffers 0]
+}
+set far_branch [expr {50.0 * $dbu}]
+
 foreach pin $sram_clock_pins {
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -138,12 +162,26 @@ foreach pin $sram_clock_pins {
       set nearest_distance $distance
     }
   }
+  set far [expr {$nearest_distance > $far_branch}]
+  if {$far} {
+    set root_buffer [root_buffer $block]
+    set nearest [[$root_buffer findITerm Y] getNet]
+  }
   $pin connect $nearest
   set macro [[$pin getInst] getName]
   insert_buffer -net [$nearest getName] -load_pins [get_pins $macro/clk] -buffer_cell BUFx4_ASAP7_75t_L \
     -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] -buffer_name ${macro}_clock
-  puts [format "macro clock: %s on %s, %.1f um from its clock gate" \
-    [[$pin getInst] getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+  if {$far} {
+    lassign [$root_buffer getLocation] root_x root_y
+    insert_buffer -net [$nearest getName] -load_pins [get_pins ${macro}_clock*/A] -buffer_cell BUFx12_ASAP7_75t_L \
+      -location [list [expr {($root_x + $pin_x) / 2.0 / $dbu}] [expr {($root_y + $pin_y) / 2.0 / $dbu}]] \
+      -buffer_name ${macro}_clock_feed
+    puts [format "macro clock: %s on the root net %s through a feed buffer, %.1f um from its nearest clock gate" \
+      $macro [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+  } else {
+    puts [format "macro clock: %s on %s, %.1f um from its clock gate" \
+      $macro [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+  }
 }
 estimate_parasitics -placement
 
