@@ -133,15 +133,19 @@ if {[llength $gate_branches] == 0} {
   error "no ungated branch that feeds a clock gate was found"
 }
 
+# The port drives the tree's first buffer and, with balanced levels, the
+# builder's delay buffers (delaybuf_*) ahead of the shorter branches.
 proc root_buffer {block} {
   set buffers {}
   foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
-      lappend buffers [$iterm getInst]
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match "BUF*" [[$inst getMaster] getName]]
+        && ![string match "delaybuf_*" [$inst getName]]} {
+      lappend buffers $inst
     }
   }
   if {[llength $buffers] != 1} {
-    error "the clock port drives [llength $buffers] tree buffers, not one root buffer"
+    error "the clock port drives [llength $buffers] tree buffers other than delay buffers, not one root buffer"
   }
   return [lindex $buffers 0]
 }
