@@ -23,18 +23,18 @@ ddf_sig,bench_occupancy_pct,89.5
 ddf_sig,bench_packets_per_kcycle,500.1
 ddf_sig,bench_steady_from_ns,10343.8
 ddf_sig,bench_steady_to_ns,17069.6
-ddf_sig,cell_area_um2,2423.74
+ddf_sig,cell_area_um2,2471.92
 ddf_sig,core_area_um2,8625.09
 ddf_sig,die_area_um2,8827.75
 ddf_sig,excepted_endpoints,0
 ddf_sig,exceptions,2
-ddf_sig,hold_slack_ns,-0.002928
+ddf_sig,hold_slack_ns,0.006435
 ddf_sig,period_ns,0.84
-ddf_sig,power_mw,22.649
-ddf_sig,setup_slack_ns,0.008091
+ddf_sig,power_mw,22.9915
+ddf_sig,setup_slack_ns,0.0054
 ddf_sig,synth_cells,13001
-ddf_sig,timed_endpoints,8668
-ddf_sig,wire_length_um,152967
+ddf_sig,timed_endpoints,8670
+ddf_sig,wire_length_um,156830
 ddf_top,bench_cycles,20373
 ddf_top,bench_lost_inserts_ppm,0
 ddf_top,bench_occupancy_pct,89.5
