@@ -68,4 +68,15 @@ top port-register trial      ddf_top  global route       EST-0104               
 top routed, second pass      ddf_top  GDS                -260.8   -11,270.4  -72.5  0        15,943                 second_pass.rst
 top sign-off, second pass    ddf_top  signoff FAIL       -260.8              -52.8  0        15,943                 second_pass.rst
 sig routed, second pass      ddf_sig  detailed route                                0        3 open                 second_pass.rst
+sig ECO clean-up trial       ddf_sig  detailed route                                         199 open               third_pass.rst
+sig fresh GR, macro feed     ddf_sig  global route       0.0      0          +9.0   0                               third_pass.rst
+sig routed, third pass       ddf_sig  GDS                +13.0    0          +4.7   0        0                      third_pass.rst
+sig sign-off, third pass     ddf_sig  signoff PASS       +5.4     0          +6.4   0        0        2471.9        third_pass.rst
+bank reruns, third pass      ddf_bank GDS                0.0      0          +17.0  0        0                      third_pass.rst
+top tree, third pass         ddf_top  clock tree         -3.3     -4.3       -33.0                                  third_pass.rst
+top GR, third pass           ddf_top  global route       -64.1    -6,837.6   -86.7  0                               third_pass.rst
+top fresh GR, third pass     ddf_top  global route       -228.5   -84,462.8  -121.2 0                               third_pass.rst
+top routed, third pass       ddf_top  GDS                -338.6   -42,882.7  -154.0 0        17,124                 third_pass.rst
+top sign-off, third pass     ddf_top  signoff FAIL       -338.6              -116.5 0        17,124                 third_pass.rst
+flat timing, third GDS set   all      flat sta, SS       -338.6   -38,371.3  -72.3                                  third_pass.rst
 ============================ ======== ================== ======== ========== ====== ======== ======== ============= ===============================

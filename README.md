@@ -4,13 +4,13 @@ Banksia-DDF is the duplicate-packet filter of one 400G pipe of a 3.2 Tb/s visibi
 
 ![Routed bank partition](runs/ddf_bank_route.png)
 
-The picture is the routed bank partition (four table macros along the north edge, the forwarding and compare logic in the two pin channels and the band below them), drawn from its GDS of the second pass (`runs/second_pass.rst`). The placed top is in `runs/ddf_top_place.png`, and its routed database of the second pass (three detailed-route passes, violations left) in `runs/ddf_top_route.png`, where the channels' cell outlines hide their wiring at that scale.
+The picture is the routed bank partition (four table macros along the north edge, the forwarding and compare logic in the two pin channels and the band below them), drawn from its GDS of the second pass (`runs/second_pass.rst`; the third pass rebuilt it byte for byte). The routed signature partition of the third pass (`runs/third_pass.rst`) is in `runs/ddf_sig_route.png`, the placed top in `runs/ddf_top_place.png`, and the top's routed database of the third pass (three detailed-route passes, violations left) in `runs/ddf_top_route.png`, where the channels' cell outlines hide their wiring at that scale.
 
 ## Targets and results
 
-Every level was synthesized from the RTL of 7ea2ece (the assertion guard). In the second pass (`runs/second_pass.rst`) the partitions were rebuilt from placement with input buffering, margined repair of slew, capacitance and hold on the routes, a second repair round where the first leaves a miss, and the final stage's clock swaps ahead of its setup swaps (flow of 9107c2d to 44d113c). The bank's full `signoff` run on that GDS passed (recorded in `runs/signoff.csv` at 433240b). The signature partition was rebuilt the same way, and its detailed route had not ended at landing, so its latest sign-off run is still that of its first routed GDS (flow of a59c6b3, recorded at 21ced9c). The top was rebuilt from placement in a separate checkout with the flow of 8ca756f (route stage of 44d113c, final stage of 74ee5a1), on the partitions' views and GDS of the first pass, and run through `signoff` there; that run is not recorded in `runs/signoff.csv`. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
+Every level was synthesized from the RTL of 7ea2ece (the assertion guard). In the third pass (`runs/third_pass.rst`, flow of 5c3bfa7) the signature partition was rebuilt from its clock tree, with its profile macros clocked from the tree's root through a feed buffer, and signed off (SIGNOFF PASS, recorded in `runs/signoff.csv` at 9d56922). The bank was run again through make after each flow change and came out byte-identical to its second pass, signed off at 433240b. The top was rebuilt from its floorplan on the doubled M7 grid in the project's own build, with the bank's second-pass views and the signature partition's first-pass views through detailed routing, and its final stage by hand on the signature partition's new views; its full sign-off run is recorded at the commit that lands this pass. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
 
-Bank partition (`ddf_bank`), full sign-off run of the second pass: SIGNOFF PASS, 27 checks passed.
+Bank partition (`ddf_bank`), full sign-off run of the second pass (repeated in the third pass with the same figures): SIGNOFF PASS, 27 checks passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -22,85 +22,89 @@ Bank partition (`ddf_bank`), full sign-off run of the second pass: SIGNOFF PASS,
 | power | none stated | 22.56 mW | sign-off run, top workload |
 | electrical, gate-level simulation | Liberty and SDC limits; every run passes | passed | sign-off run |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 14 of 20 (with the bank's own bench) | sign-off run |
-| utilization | 52% | 48.5% placed (the floorplan check allows 46 to 54% before the clock tree) | placement |
+| utilization | 52% | 48.5% placed (the floorplan check allows 46 to 54% before the clock tree); 56.1% on the final database, in `signoff/pending` | placement, target check |
 | cells | none stated | 2,462 synthesized, 2,809 placed | sign-off run, placement |
 
-Signature partition (`ddf_sig`), full sign-off run of its first routed GDS: SIGNOFF FAIL, 25 checks passed, slack and electrical failed (flow of a59c6b3). The second pass's rebuild has no sign-off run yet.
+Signature partition (`ddf_sig`), full sign-off run of the third pass (flow of 5c3bfa7, recorded at 9d56922): SIGNOFF PASS, 27 checks passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, func | 0 ps | +8.1 ps | sign-off run |
-| hold at FF | 0 ps | -2.9 ps, 3 of 4,151 endpoints (in `signoff/pending`) | sign-off run |
-| slew at SS | 320 ps (Liberty) | 52 pins over, worst 418.4 ps (in `signoff/pending`) | sign-off run |
-| port buffers | every input buffered | hdr_last, hdr_valid and scan_in[0] unbuffered (in `signoff/pending`) | sign-off run |
-| clock-pin slew at TT, port skew | 60 ps; 42 ps | 23.5 ps; 25.0 ps at SS | sign-off run |
-| DRC, LVS | clean | 0 violations, LVS clean | sign-off run |
-| static IR drop | 0.5% in a partition | 0.26% | sign-off run |
-| power | none stated | 22.6 mW | sign-off run, top workload |
+| setup at SS / TT / FF, func | 0 ps | +5.4 / +122.4 / +179.3 ps | sign-off run |
+| hold at SS / TT / FF | 0 ps | +20.1 / +13.0 / +6.4 ps | sign-off run |
+| clock-pin slew at TT; port skew at SS | 60 ps; 42 ps | 24.1 ps; 21.0 ps | sign-off run |
+| slew, capacitance | Liberty limits | 0 pins over (worst 305.7 ps of 320 at SS) | sign-off run |
+| DRC, LVS | clean | DRC passed, LVS clean (0 router violations after 14 passes) | sign-off run |
+| static IR drop | 0.5% in a partition | 0.28% VDD, 0.25% VSS | sign-off run |
+| power | none stated | 22.99 mW | sign-off run, top workload |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 19 of 20 | sign-off run |
-| cells | none stated | 13,001 synthesized | sign-off run |
+| utilization | 46% | 42.6% placed; 45.3% on the final database | placement, target check |
+| cells | none stated | 13,001 synthesized, 12,572 at sign-off (buffers and ties aside) | sign-off run |
 
-Top (`ddf_top`), full sign-off run on the second pass's GDS, in the separate checkout (flow of 8ca756f, route stage of 44d113c, final stage of 74ee5a1, partitions of the first pass, not recorded): SIGNOFF FAIL, 20 checks passed. Slack, IR, levels and record failed, and routing, DRC, LVS, clocks and electrical are open (listed in `signoff/pending`). That checkout held no sign-off run of the partitions, so levels failed on both, and the top's power (21.46 mW) and IR drop counted no partition power; the IR pass there does not stand. The first pass's recorded run (`runs/signoff.csv`, 973ad76) read 134.0 mW and 2.20% drop.
+Top (`ddf_top`), full sign-off run of the third pass in the project's own build (flow of 5c3bfa7 through detailed routing, final stage by hand on the signature partition's new views, recorded in `runs/signoff.csv` at the commit that lands this pass): SIGNOFF FAIL, 22 checks passed. Slack failed, routing, DRC, LVS and electrical are open (listed in `signoff/pending`), and ir and clocks failed only because their pending rows from the second pass found nothing failing under them (removed since). Both partitions' runs passed, so levels passed.
 
-| target | limit | second pass | first pass (recorded) | run |
+| target | limit | third pass | second pass (separate checkout) | run |
 |---|---|---|---|---|
-| setup at SS / TT / FF, func | 0 ps | -260.8 / -93.2 / -13.8 ps (219 of 14,553 endpoints at SS) | -373.8 / -197.4 / -124.7 ps | sign-off runs |
-| hold at SS / TT / FF | 0 ps | -32.0 / -40.2 / -52.8 ps (302 endpoints at FF) | -80.7 / -78.9 / -82.2 ps | sign-off runs |
-| output hold | 0 ps | passed | -2.0 ps at FF on hdr_ready | sign-off runs |
-| slew, capacitance | Liberty limits | 267 pins over 320 ps at SS (worst 742.6 ps), 2 drivers over | 461 pins (worst 920 ps), 3 drivers | sign-off runs |
-| port buffers | every port buffered | passed | five ports unbuffered | sign-off runs |
-| port skew | 42 ps | 89.5 ps at SS, 58 of 77 port registers over | 105.2 ps | sign-off runs |
-| routing, LVS | clean | 31 of 35 router items fail; 396 LVS shorts | 34 of 38; 406 shorts | sign-off runs |
-| DRC | clean | 17 of 20 rule items fail (949 M4.AUX.3, 712 M4.S.1, 506 M4.S.2 among them) | 14 of 17 | sign-off runs |
-| crossings | clean | passed | passed after one entry was removed | sign-off runs |
-| detailed-route violations after three passes | 0 | 15,943 | 16,124 | flow logs |
-| bench, gate-level simulation, equivalence, coverage, mutants | every run passes | passed | passed | sign-off runs |
+| setup at SS / TT / FF, func | 0 ps | -338.6 / -161.8 / -86.9 ps (721 of 14,588 endpoints at SS) | -260.8 / -93.2 / -13.8 ps | sign-off runs |
+| hold at SS / TT / FF | 0 ps | -109.8 / -112.3 / -116.5 ps (528 endpoints at FF, bank responses into `response_entry`) | -32.0 / -40.2 / -52.8 ps | sign-off runs |
+| output hold | 0 ps | -40.0 ps at FF on the partitions' scan outputs (7 of 43 outputs) | passed | sign-off runs |
+| slew, capacitance | Liberty limits | 302 pins over 320 ps at SS (worst 892.4 ps), 1 driver over | 267 pins (worst 742.6 ps), 2 drivers | sign-off runs |
+| port buffers | every port buffered | passed | passed | sign-off runs |
+| port skew; clock-pin slew at TT | 42 ps; 60 ps | 31.2 ps at SS; 40.8 ps | 89.5 ps; passed | sign-off runs |
+| static IR drop | 2.0% for the top | 1.57% VDD, 1.58% VSS, worst at bank 3 and bank 2 (doubled M7 straps) | not valid (no partition power); 2.20% in the first pass | sign-off runs |
+| power | none stated | 135.5 mW (113.2 mW in the macros) | 21.46 mW (top only) | sign-off runs |
+| routing, LVS | clean | 31 of 35 router items fail (4,459 shorts); 430 LVS shorts | 31 of 35; 396 shorts | sign-off runs |
+| DRC | clean | 15 of 18 rule items fail (939 M4.AUX.3, 750 M4.S.1, 570 M4.S.2 among them) | 17 of 20 | sign-off runs |
+| crossings, levels | clean; every level signed off | passed; passed | passed; failed (no partition runs there) | sign-off runs |
+| detailed-route violations after three passes | 0 | 17,124 | 15,943 | flow logs |
+| bench, gate-level simulation, equivalence, coverage, mutants | every run passes | passed (mutants 27 of 30, 18 of 20) | passed | sign-off runs |
 
 Whole design:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 840 ps | bank +5.9 ps signed off (second pass, 433240b); signature +8.1 ps at its first routed run's sign-off (21ced9c; hold -2.9 ps at FF); top, second pass (flow of 8ca756f with the route stage of 44d113c and the final stage of 74ee5a1): -5.3 ps after its tree, -42.3 ps on its global routes after repair, -219.0 ps on the route stage's fresh routes and -260.8 ps on its final database after 3,295 threshold swaps, hold -72.5 ps at FF (flow's extraction) | sign-off runs, flow logs of the second pass |
-| flat timing, whole hierarchy | 0 ps | setup -574.3 / -374.0 / -207.6 ps, hold -29.6 / -42.1 / -66.4 ps at SS / TT / FF, on the first pass's GDS set | `make flat-timing`, `runs/second_pass.rst` |
-| scan shift through every chain | every chain shifts | nine chains (3,393 to 8 flops) passed in 3,649 cycles, on the first pass's routed netlists | `scripts/scan_shift.py`, `runs/second_pass.rst` |
+| core clock at SS | 840 ps | bank +5.9 ps and signature +5.4 ps signed off (433240b, 9d56922); top, third pass: -3.3 ps after its tree, -64.1 ps on its global routes after repair, -228.5 ps on the route stage's fresh routes and -338.6 ps at sign-off after 4,992 threshold swaps (hold -116.5 ps at FF) | sign-off runs, flow logs of the third pass |
+| flat timing, whole hierarchy | 0 ps | setup -338.6 / -161.8 / -86.9 ps, hold -60.9 / -59.3 / -72.3 ps at SS / TT / FF on the third pass's GDS set; hold inside each partition flat equals or exceeds its own run | `make flat-timing`, `runs/third_pass.rst` |
+| scan shift through every chain | every chain shifts | nine chains (3,393 to 8 flops) passed in 3,649 cycles on the third pass's routed netlists, in 14 minutes | `scripts/scan_shift.py` (run by hand, see `runs/third_pass.rst`) |
 | throughput | at least 500 packets per 1,000 cycles | 500.1 | bench `+test=workload` at 89.5% occupancy |
 | lost inserts at 90% occupancy | none stated | 3.9 per million in four long RTL runs; 0 in the bench's workload; model 0 (revision A), about 16 (revision B) | `doc/model.rst`, Lost inserts in the RTL against the model |
 | line and branch coverage | 90% | top 99.6% and 99.5%, both partitions 100%, no exclusions | `signoff run --only coverage` at each level, in the CI run of a0d60b0 |
 | mutants | 26 of 30 and 14 of 20 | top 27 and 18, signature 29 and 19, bank 29 and 14 | `signoff run --only mutants` in the CI run of a0d60b0 |
-| top channels | at most 12 um | 11.6 um inner, 10.8 um west and south, 8.6 um north of the banks, 11.3 um above the signature partition | top floorplan of 8fcb5c8 |
-| SLVT share | at most 25% of cells | 7.7% bank, 5.3% signature, 8.9% top synthesized | synthesis |
-| spares | 2.5% of cell area, within 20 um | 2.6% at the top, farthest 8.6 um | placement runs |
-| static IR drop | 2.5% (2.0% top, 0.5% per partition) | bank 0.40% (second pass, recorded at 433240b); signature 0.26% (first routed run, recorded at 21ced9c); top 2.20% on its first routed GDS (recorded at 973ad76; the second pass's run counted no partition power) | sign-off runs |
+| top channels | at most 12 um | widest 11.61 um on the third pass's final top; 10.8 um west and south, 8.6 um north of the banks, 11.3 um above the signature partition | target check of the third pass; top floorplan of 8fcb5c8 |
+| SLVT share | at most 25% of cells | 3.2% bank, 2.1% signature, 18.2% top on the final databases of the third pass | target check of the third pass |
+| spares | 2.5% of cell area, within 20 um | 2.41% bank, 2.68% signature, 2.16% top on the final databases (reach 12.8, 8.2 and 10.3 um); bank and top under (in `signoff/pending`) | target check of the third pass |
+| static IR drop | 2.5% (2.0% top, 0.5% per partition) | top 1.58% (third pass, doubled M7 straps) and bank 0.40%: 1.98% summed over the levels; signature 0.28% | sign-off runs, target check of the third pass |
 | cells (synthesized) | planned 116,000 | 46,058: `ddf_sig` 13,001, `ddf_bank` 2,462 each, top 23,209 | synthesis |
 | slots per bucket | 3 to 5 | 4 (18 SRAMs) | `runs/synthesis_first.rst` |
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. The bank partition is signed off on its second-pass GDS. The signature partition's second-pass rebuild was still in detailed routing at landing, so its pending items stand with the figures of its first routed run. The top was rebuilt to GDS in the second pass in a separate checkout, on the partitions' views of the first pass, and its sign-off run there fails on setup (-260.8 ps at SS), hold (-52.8 ps at FF), slew, port skew and the router's leftovers (15,943 violations after three passes).
+The design is not signed off, and the RTL is not frozen. Both partitions are signed off: the bank on its second-pass GDS (433240b; rebuilt byte for byte in the third pass) and the signature partition on its third-pass GDS (9d56922). The top was rebuilt to GDS in the third pass and its sign-off run fails on setup (-338.6 ps at SS), hold (-116.5 ps at FF), output hold on the scan outputs, slew and the router's leftovers (17,124 violations after three passes); its IR drop (1.58%), port skew (31.2 ps), clock-pin slew, port buffers, crossings and levels pass.
 
 Closed:
 - RTL of every unit at full size, lint clean. The stash has a second write port, so a new stash entry no longer cancels a kick write. This took the lost inserts at 90% from 686 to 3.9 per million (`doc/model.rst`), and its design review is rows T1 to T3 of `doc/design_review.rst`. The RTL assertions start only once a reset has acted, so gate-level runs from random or all-ones starts pass.
 - Specification, interface note, design review, integration notes and the reference model.
 - Self-checking top-level testbench (twelve runs) and a bench at the bank's own ports (four runs). Coverage and the mutation checks pass at every level and run in CI. The bank's mutation figure rests on its own bench, which is an extra bench and does not count at a release. The top's bench alone catches 22 of 30 and 10 of 20 there.
 - Constraints for both modes, and `signoff run --early` at every level.
-- The bank partition: rebuilt from placement with the flow of this pass, routed clean to GDS and signed off (SIGNOFF PASS, 27 checks, `runs/signoff.csv` at 433240b).
+- The bank partition: routed clean to GDS and signed off (SIGNOFF PASS, 27 checks, `runs/signoff.csv` at 433240b). Run again through make after each flow change of the third pass, it came out byte-identical.
+- The signature partition: its profile macros are clocked from the tree's root through a feed buffer, which took hold on the route stage's fresh routes from -24.7 to +9.0 ps and the last repair from 1,052 to 332 buffers. It routed clean in 14 passes (49 minutes) and is signed off (SIGNOFF PASS, 27 checks, `runs/signoff.csv` at 9d56922): setup +5.4 ps at SS, hold +6.4 ps at FF, drop 0.28%.
 - Every input is buffered at its pin in placement, and every scan input by the stitch. The route stage repairs slew, capacitance, setup and hold on its fresh global routes, in a second round where the first leaves a miss; the final stage swaps the late port registers' clock cells before its setup swaps.
-- Flat timing of the whole hierarchy (`make flat-timing`) and the scan shift simulation through all nine chains were run for the first time, on the GDS set of the first pass (`runs/second_pass.rst`). The scan shift passed; flat timing fails at each corner on the top's paths.
-- Physical flow through placement at every level, and for the partitions through the clock tree, global and detailed routing, fill, threshold swaps and GDS. Every stage reruns when the content of its inputs changes. `make signoff`, `make handoff` and `make flat-timing` are written (`flow/signoff.mk`), with failing cases for their checks in CI.
+- The top's grid with doubled M7 straps: sign-off drop 1.57% VDD and 1.58% VSS against the top's 2.0%, and 1.98% summed with the bank's own against 2.5% (target check).
+- Top port skew: 31.2 ps at SS against 42 ps in the third pass's run.
+- The scan shift simulation through all nine chains passed on the third pass's routed netlists.
+- Physical flow through GDS at every level. Every stage reruns when the content of its inputs changes. `make signoff`, `make handoff` and `make flat-timing` are written (`flow/signoff.mk`), with failing cases for their checks in CI.
 - Four-state reset check and the revision B kept-net check, in CI.
 
-Open. Misses of a sign-off run stand in `signoff/pending` with their figures (the project's own checks list theirs under keys without a colon). The bank has none left.
-- Signature partition: rebuilt from placement with input buffering (293 buffers) and the route stage's repair in two rounds (hold +15.0 ps at FF on the global routes, no slew miss). Its detailed route had 3 violations left from its 36th pass on and was still running at landing (its 46th pass, over 4 h), so its final database, views and sign-off run are not reached. Its first routed run's sign-off misses (hold -2.9 ps at FF, 52 slew pins, three unbuffered inputs) stay in `signoff/pending`.
-- Top, second pass (`runs/second_pass.rst`): rebuilt from placement with the flow of 8ca756f and 44d113c in a separate checkout, on the partitions' views and GDS of the first pass, because the partitions were being rebuilt at the same time. After the tree setup is -5.3 ps and hold at FF -18.0 ps; on the global routes after repair -42.3 and -41.3 ps; on the route stage's fresh routes -219.0 and -43.1 ps with 127 slew misses. The final database reads -260.8 ps of setup at SS after 3,295 threshold swaps and -72.5 ps of hold at FF on the flow's extraction, and 20 wire shapes below M7 cross a partition. Its sign-off run passes port buffers, output hold and crossings, and fails on the items in `signoff/pending`.
-- Top, route stage: a repair on the fresh global routes stopped in the incremental router with GRT-0228 (edge usage 65,535, a counter below zero), so the top skips that repair and goes to detailed routing with its fresh routes. The top's detailed route stops after three passes; the third left 15,943 violations, most on M2 to M4 in the channels.
-- Top port skew: a step that moves late port registers up their clock trees on the routes stopped the following repair with EST-0104 in a trial, and is not in the flow.
-- Top IR drop: the grid now has twice the M7 straps (9ea86d4); on the first routed GDS, halving the M7 resistance in sign-off's solver script took the drop from 2.20% to 1.79%. No top run has used the new grid.
-- Top clock: sign-off's clock-pin slew check passed on the first routed top (38.5 ps at TT over 6,793 register clock pins). The flow's own figure (216.7 ps at TT in this pass) counts every pin on a clock net, the inputs of tree and tap buffers among them, and is not a sign-off figure.
-- Flat timing on the first pass's GDS set: setup -574.3 / -374.0 / -207.6 ps and hold -29.6 / -42.1 / -66.4 ps at SS / TT / FF. Its worst hold path runs from the signature partition into a top register behind a clock gate, which is clocked 154 ps after the partition's launching flop. The partitions' clock pins lead the mean of the top's registers, not its gated branches.
-- Not run in this pass: `make signoff` from a clean checkout (the signature partition's detailed route alone ran over 4 h in this pass, and the top follows it), and the target check (`make check-targets` was stopped at once, because it began to rebuild the bank). Flat timing and the scan shift were not run on the second pass's GDS.
-- RTL freeze is not declared. On the first pass's final top database the worst path runs from the decision through the arbiter's issue multiplexers into `req_entry`: 1,023 ps from clock pin to data pin, of which 627 ps is the wire delay of four channel nets at the crossing. Whether the RTL's structure (one decision driving the issue registers of all four banks) should change for the channels' congestion is not settled.
+Open. Misses of a sign-off run stand in `signoff/pending` with their figures (the project's own checks list theirs under keys without a colon). Neither partition has a sign-off miss left.
+- Top, third pass (`runs/third_pass.rst`): built on the bank's second-pass views and, through detailed routing, the signature partition's first-pass views; its final stage and GDS were run by hand on the signature partition's new views, because make would have started the top again from placement. The top's stamps in the build are therefore stale, and its next run starts from placement.
+- Top timing: after the tree -3.3 ps of setup and -33.0 ps of hold at FF (hold repair stops within its margin, RSZ-0064); on the route stage's fresh routes -228.5 and -121.2 ps; at sign-off -338.6 and -116.5 ps. The worst setup path runs from the decision into the issue registers (`req_entry`), whose D pins see up to 892 ps of slew on long channel nets; the worst hold paths run from the banks' responses into `response_entry`. The top's tree spreads its registers' clock arrivals over 472 ps at SS after the tree, and its gated branches come out late. This run ended worse than the second pass on hold, and the cause was not found.
+- Top route stage: a repair on the fresh global routes stopped in the incremental router with GRT-0228 in the second pass, so the top skips it and goes to detailed routing with its fresh routes, which stops after three passes.
+- Top output hold: -40.0 ps at FF from the partitions' scan outputs to the top's scan output ports.
+- Target check (first result, third pass): the bank's final utilization is 56.1% against 52% +-2 (48.5% at placement), and the spares take 2.41% (bank) and 2.16% (top) of the cell area against 2.5 to 3.5%.
+- Flat timing of the whole hierarchy on the third pass's GDS set: setup -338.6 / -161.8 / -86.9 ps and hold -60.9 / -59.3 / -72.3 ps at SS / TT / FF. Its worst hold at FF runs from the signature partition's `pkt_data[40]` into the top's `u_packet_queue.arrival_data[40]`, and at SS from the top's `response_entry[121]` into the engine's gated `swap_stamp_next[9]`.
+- Not run: `make signoff` from a clean checkout. In this pass the signature partition ran from its tree stage to GDS in 70 minutes and the bank's route, final and view stages in 40, while the top took 3 h 40 min from its floorplan to GDS on 5 to 10 threads, and the three levels' sign-off runs about 80 minutes; a clean run is therefore expected to take seven to eight hours, and it was not started.
+- RTL freeze is not declared. The top's worst paths run from the decision through the arbiter's issue multiplexers into `req_entry` over long channel nets, and its worst hold paths are set by its tree; whether the RTL's structure (one decision driving the issue registers of all four banks) should change for the channels' congestion is not settled.
 - Revision B is not started.
-- Weaknesses: the scrubber's deadline is not proved against every traffic sequence. No directed case places a scrub or kick read exactly two cycles before a probe's write. The specification does not state when a chain takes and releases its stash claim, and no assertion holds that an entry is claimed by at most one chain. A configuration slot read ends a kick chain instead of repeating its step (rare, not measured). STASH_INS is checked only by an assertion. The flow's partition insertion (200 ps for the bank, mean over its scan flops) and sign-off's clock latency figure (250.5 ps at SS on the first pass's bank) differ, and which one the top should use is not settled. OpenROAD reads its script in blocks while it runs, so a flow script changed in place during a run breaks that run; two runs of this pass stopped so.
+- Weaknesses: the scrubber's deadline is not proved against every traffic sequence. No directed case places a scrub or kick read exactly two cycles before a probe's write. The specification does not state when a chain takes and releases its stash claim, and no assertion holds that an entry is claimed by at most one chain. A configuration slot read ends a kick chain instead of repeating its step (rare, not measured). STASH_INS is checked only by an assertion. The flow's partition insertion (mean over its scan flops) and sign-off's clock latency figure differ, and which one the top should use is not settled. OpenROAD reads its script in blocks while it runs, so a flow script changed in place during a run breaks that run. The signature partition's tree stage inserts about 800 hold buffers before routing; which endpoints need them was read only in part (309 flop data pins and 14 scan inputs below zero before the repair, in a scratch run).
 - The locked `cells` figures are twice the requirements' estimates (`size_limits` in `signoff/pending`).
 
 ## Building and testing
@@ -111,7 +115,7 @@ The test command is
 
     bash .ci/run
 
-which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict and hand-off checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` at commit cd04f69 in 1,047 s (and at 44d113c in 1,329 s, beside the partitions' and the top's flow runs). The commit that records this changes only the README.
+which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict and hand-off checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` at commit 9d56922 in 885 s, beside the top's flow runs. The commits after it change only records, the README and `signoff/pending`.
 
 Other targets:
 
