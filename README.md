@@ -8,7 +8,7 @@ The picture is the routed bank partition (four table macros along the north edge
 
 ## Targets and results
 
-Every level was synthesized from the RTL of 7ea2ece (the assertion guard). In the third pass (`runs/third_pass.rst`, flow of 5c3bfa7) the signature partition was rebuilt from its clock tree, with its profile macros clocked from the tree's root through a feed buffer, and signed off (SIGNOFF PASS, recorded in `runs/signoff.csv` at 9d56922). The bank was run again through make after each flow change and came out byte-identical to its second pass, signed off at 433240b. The top was rebuilt from its floorplan on the doubled M7 grid in the project's own build, with the bank's second-pass views and the signature partition's first-pass views through detailed routing, and its final stage by hand on the signature partition's new views; its full sign-off run is recorded at the commit that lands this pass. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
+Every level was synthesized from the RTL of 7ea2ece (the assertion guard). In the third pass (`runs/third_pass.rst`, flow of 5c3bfa7) the signature partition was rebuilt from its clock tree, with its profile macros clocked from the tree's root through a feed buffer, and signed off (SIGNOFF PASS, recorded in `runs/signoff.csv` at 9d56922). The bank was run again through make after each flow change and came out byte-identical to its second pass, signed off at 433240b. The top was rebuilt from its floorplan on the doubled M7 grid in the project's own build, with the bank's second-pass views and the signature partition's first-pass views through detailed routing, and its final stage by hand on the signature partition's new views; its full sign-off run is recorded at e1ce976. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
 
 Bank partition (`ddf_bank`), full sign-off run of the second pass (repeated in the third pass with the same figures): SIGNOFF PASS, 27 checks passed.
 
@@ -40,7 +40,7 @@ Signature partition (`ddf_sig`), full sign-off run of the third pass (flow of 5c
 | utilization | 46% | 42.6% placed; 45.3% on the final database | placement, target check |
 | cells | none stated | 13,001 synthesized, 12,572 at sign-off (buffers and ties aside) | sign-off run |
 
-Top (`ddf_top`), full sign-off run of the third pass in the project's own build (flow of 5c3bfa7 through detailed routing, final stage by hand on the signature partition's new views, recorded in `runs/signoff.csv` at the commit that lands this pass): SIGNOFF FAIL, 22 checks passed. Slack failed, routing, DRC, LVS and electrical are open (listed in `signoff/pending`), and ir and clocks failed only because their pending rows from the second pass found nothing failing under them (removed since). Both partitions' runs passed, so levels passed.
+Top (`ddf_top`), full sign-off run of the third pass in the project's own build (flow of 5c3bfa7 through detailed routing, final stage by hand on the signature partition's new views, recorded in `runs/signoff.csv` at e1ce976): SIGNOFF FAIL, 22 checks passed. Slack failed, routing, DRC, LVS and electrical are open (listed in `signoff/pending`), and ir and clocks failed only because their pending rows from the second pass found nothing failing under them (removed since). Both partitions' runs passed, so levels passed.
 
 | target | limit | third pass | second pass (separate checkout) | run |
 |---|---|---|---|---|
