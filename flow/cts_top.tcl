@@ -189,6 +189,119 @@ foreach pin $partition_pins {
 }
 estimate_parasitics -placement
 
+# TREE TIMED ON GLOBAL ROUTES
+# On placement estimates the tree builder's two trees looked balanced, but
+# on a global route of the same tree the registers behind clock gates came
+# out 146 ps after the free ones at SS (means 594 and 448 ps; 542.6 ps
+# over all flops against 472.8 on placement estimates), and the partition
+# pins, which hang on short branches, kept their arrivals. The third
+# pass's hold misses at FF between the partitions and the top's registers
+# came from that gap. So the tree is legalized and routed globally here,
+# and every step below balances and repairs on those routes; new buffers'
+# nets are estimated from placement until the next stage routes them.
+detailed_placement -max_displacement {2000 400}
+source flow/routing_layers.tcl
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] != "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+tee -variable tree_route_log [list global_route -congestion_iterations 30 -allow_congestion -verbose]
+set tree_overflow [lindex [regexp -all -inline -line {^Total\s.*\s([0-9]+)\s*$} $tree_route_log] end]
+if {$tree_overflow == ""} {
+  error "no overflow figure found in the global router's report"
+}
+puts "global route of the tree: overflow $tree_overflow"
+set tree_estimate -global_routing
+estimate_parasitics $tree_estimate
+
+# GATED AND FREE BRANCHES
+# The tree builder hangs the free registers and the clock gates on two
+# trees below the root net. The free registers' branch is delayed at its
+# head on the root net, one BUFx12 at a time, until their mean arrival
+# at SS lies within half a buffer's delay of the gated registers' mean.
+proc behind_gate {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match "ICG*" [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input == "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+}
+
+# the load on the root net whose branch clocks the pin, through buffers
+# and clock gates
+proc root_branch {pin root_net} {
+  set iterm [sta::sta_to_db_pin $pin]
+  while {[$iterm getNet] != $root_net} {
+    set driver [[$iterm getNet] getFirstOutput]
+    set input NULL
+    if {$driver != "NULL"} {
+      set input [[$driver getInst] findITerm A]
+      if {$input == "NULL"} {
+        set input [[$driver getInst] findITerm CLK]
+      }
+    }
+    if {$input == "NULL"} {
+      error "[get_full_name $pin] is not clocked through the root net [$root_net getName]"
+    }
+    set iterm $input
+  }
+  return $iterm
+}
+
+set free_pins {}
+set gated_pins {}
+set free_heads {}
+set gated_heads {}
+foreach pin [clock_flop_pins] {
+  if {[behind_gate $pin]} {
+    lappend gated_pins $pin
+    dict set gated_heads [pin_name [root_branch $pin $root_net]] 1
+  } else {
+    lappend free_pins $pin
+    dict set free_heads [pin_name [root_branch $pin $root_net]] 1
+  }
+}
+if {[llength $free_pins] == 0 || [llength $gated_pins] == 0} {
+  error "expected free and gated registers, found [llength $free_pins] and [llength $gated_pins]"
+}
+if {[dict size $free_heads] != 1} {
+  error "the free registers hang on [dict size $free_heads] branches of the root net: [dict keys $free_heads]"
+}
+set free_head [lindex [dict keys $free_heads] 0]
+if {[dict exists $gated_heads $free_head]} {
+  error "the free registers' branch $free_head also clocks gated registers"
+}
+set free_location [[[sta::sta_to_db_pin [get_pins $free_head]] getInst] getLocation]
+set gap [expr {[mean_arrival $gated_pins arrival_max_rise] - [mean_arrival $free_pins arrival_max_rise]}]
+set step_delay 50.0
+set balance_buffers 0
+while {$gap > $step_delay / 2.0 && $balance_buffers < 12} {
+  insert_buffer -load_pins [get_pins $free_head] -buffer_cell BUFx12_ASAP7_75t_L \
+    -location [list [expr {[lindex $free_location 0] / double($dbu)}] [expr {[lindex $free_location 1] / double($dbu)}]] \
+    -buffer_name free_branch_delay -net_name free_branch_delay
+  mark_clock [sta::sta_to_db_pin [get_pins $free_head]]
+  incr balance_buffers
+  estimate_parasitics $tree_estimate
+  set previous $gap
+  set gap [expr {[mean_arrival $gated_pins arrival_max_rise] - [mean_arrival $free_pins arrival_max_rise]}]
+  set step_delay [expr {$previous - $gap}]
+}
+puts [format "gated and free registers at SS: %d and %d flops, gated mean %.1f ps, free mean %.1f ps, %d delay buffers on %s" \
+  [llength $gated_pins] [llength $free_pins] [mean_arrival $gated_pins arrival_max_rise] \
+  [mean_arrival $free_pins arrival_max_rise] $balance_buffers $free_head]
+
 # INSERTION AT THE TOP'S FLOPS
 # The top's registers must see the clock each partition's insertion delay
 # later than that partition's pin, so the register branch is padded until
@@ -227,7 +340,7 @@ while {[mean_arrival $flop_pins arrival_max_rise] < $required} {
   insert_buffer -net [$root_net getName] -load_pins [get_pins $loads] -buffer_cell BUFx12_ASAP7_75t_L \
     -location $root_location -buffer_name register_clock_padding -net_name register_clock_padding
   incr padding
-  estimate_parasitics -placement
+  estimate_parasitics $tree_estimate
 }
 set flop_insertion [mean_arrival $flop_pins arrival_max_rise]
 puts [format "register tree at SS: mean insertion %.1f ps against %.1f ps, %d padding buffers" \
@@ -249,7 +362,7 @@ foreach pin $partition_pins {
       -location [beside_pin $pin] -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
     mark_clock $pin
     incr step
-    estimate_parasitics -placement
+    estimate_parasitics $tree_estimate
     set previous $excess
     set excess [expr {$flop_insertion - [pin_arrival $pin arrival_max_rise] - [lead_of $pin]}]
     set step_delay [expr {$previous - $excess}]
@@ -302,7 +415,7 @@ dict for {name arrivals} $port_leaves {
     incr delayed
   }
 }
-estimate_parasitics -placement
+estimate_parasitics $tree_estimate
 puts "port registers: [dict size $port_leaves] leaf nets, $delayed delay buffers"
 
 # Registers behind a clock gate hang two buffers below the gate, and the
@@ -345,7 +458,7 @@ dict for {name gate} $late_gates {
   $clock_pin connect $upper
   incr hoisted
 }
-estimate_parasitics -placement
+estimate_parasitics $tree_estimate
 puts "port registers: $hoisted of [dict size $late_gates] late clock gates moved one level up"
 
 # PARTITION OUTPUTS AT PORTS
@@ -371,7 +484,7 @@ detailed_placement -max_displacement {2000 400}
 # PORT BUDGETS ON THE BUILT TREE
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
-estimate_parasitics -placement
+estimate_parasitics $tree_estimate
 
 # USEFUL SKEW
 # The tree leaves gated and free branches up to 150 ps apart at SS, and a
@@ -428,7 +541,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     mark_clock $load
     incr delayed
   }
-  estimate_parasitics -placement
+  estimate_parasitics $tree_estimate
   puts [format "useful skew, pass %d: %d of %d leaf nets delayed, setup WNS %.1f ps, TNS %.1f ps" \
     $pass $delayed [dict size $captures] [expr {[sta::worst_slack_cmd max] * 1e12}] \
     [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
@@ -458,7 +571,7 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 60
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 global_connect
-estimate_parasitics -placement
+estimate_parasitics $tree_estimate
 
 write_db $build_dir/5_cts.odb
 
