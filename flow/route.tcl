@@ -37,13 +37,33 @@ report_stage "global routes over the repaired netlist"
 # extraction took the signature partition's 5 ps and 2.9 ps more, and
 # flat timing reads hold inside a block some 5 ps worse than the block
 # alone.
-# The top skips this repair. Its first routed run's incremental route
-# ended congested (GRT-0116). With overflow allowed, the second run's
-# setup repair stopped at once in the incremental router with
+# The top repairs without the incremental router. Its first routed run's
+# incremental route ended congested (GRT-0116). With overflow allowed, the
+# second run's setup repair stopped at once in the incremental router with
 # [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed,
-# usage=65535 (a counter below zero), at a channel edge. The top goes on
-# with its fresh routes as they are, and sign-off counts what is left.
+# usage=65535 (a counter below zero), at a channel edge, and the third
+# pass went on unrepaired from -228.5 ps of setup and -121.2 ps of hold.
+# A second full global route in one session ran clean in a scratch run of
+# the top's tree, so the top's round is routed afresh in full.
 set gated [dict get {ddf_bank 1 ddf_sig 1 ddf_top 0} $level]
+if {!$gated} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+  detailed_placement
+  check_placement -verbose
+  tee -variable global_log [list global_route -congestion_iterations 60 -allow_congestion \
+    -congestion_report_file $build_dir/logs/6_congestion_last.rpt -verbose]
+  set overflow [lindex [regexp -all -inline -line {^Total\s.*\s([0-9]+)\s*$} $global_log] end]
+  if {$overflow == ""} {
+    error "no overflow figure found in the global router's report"
+  }
+  if {$overflow > 0} {
+    error "global routing after the last repair left $overflow overflow, see $build_dir/logs/6_congestion_last.rpt"
+  }
+  estimate_parasitics -global_routing
+  report_stage "after the last repair, routed afresh"
+}
 # A second round follows when the first leaves a miss: on the signature
 # partition the first round's 910 hold buffers moved cells up to 44 um in
 # legalization, which left 10 pins over the slew limit and hold at
