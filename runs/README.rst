@@ -79,4 +79,16 @@ top fresh GR, third pass     ddf_top  global route       -228.5   -84,462.8  -12
 top routed, third pass       ddf_top  GDS                -338.6   -42,882.7  -154.0 0        17,124                 third_pass.rst
 top sign-off, third pass     ddf_top  signoff FAIL       -338.6              -116.5 0        17,124                 third_pass.rst
 flat timing, third GDS set   all      flat sta, SS       -338.6   -38,371.3  -72.3                                  third_pass.rst
+bank rerun, fourth pass      ddf_bank GDS                0.0      0          +17.0  0        0                      fourth_pass.rst
+sig rerun, fourth pass       ddf_sig  GDS                +13.0    0          +4.7   0        0                      fourth_pass.rst
+bank sign-off, fourth pass   ddf_bank signoff PASS       +5.9     0          +17.0  0        0        564.1         fourth_pass.rst
+sig sign-off, fourth pass    ddf_sig  signoff PASS       +5.4     0          +6.4   0        0        2471.9        fourth_pass.rst
+top tree on GR, scratch      ddf_top  global route       -263.7   -103,322.8 -162.7 0                               fourth_pass.rst
+top tree, fourth pass        ddf_top  clock tree         -111.7   -9,042.2   -27.5                                  fourth_pass.rst
+top GR, fourth pass          ddf_top  global route       -15.0    -276.4     -39.2  0                               fourth_pass.rst
+top fresh GR, fourth pass    ddf_top  global route       -301.3   -11,471.6  -56.5  0                               fourth_pass.rst
+top last repair, rerouted    ddf_top  global route       -308.7   -32,746.1  -30.3  0                               fourth_pass.rst
+top routed, fourth pass      ddf_top  GDS                -153.5   -21,983.6  -38.0  0        16,244                 fourth_pass.rst
+top sign-off, fourth pass    ddf_top  signoff FAIL       -153.1              -34.8  0        16,244   6052.7        fourth_pass.rst
+flat timing, fourth GDS set  all      flat sta, SS       -293.1   -23,820.4  -34.8                                  fourth_pass.rst
 ============================ ======== ================== ======== ========== ====== ======== ======== ============= ===============================

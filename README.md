@@ -4,13 +4,13 @@ Banksia-DDF is the duplicate-packet filter of one 400G pipe of a 3.2 Tb/s visibi
 
 ![Routed bank partition](runs/ddf_bank_route.png)
 
-The picture is the routed bank partition (four table macros along the north edge, the forwarding and compare logic in the two pin channels and the band below them), drawn from its GDS of the second pass (`runs/second_pass.rst`; the third pass rebuilt it byte for byte). The routed signature partition of the third pass (`runs/third_pass.rst`) is in `runs/ddf_sig_route.png`, the placed top in `runs/ddf_top_place.png`, and the top's routed database of the third pass (three detailed-route passes, violations left) in `runs/ddf_top_route.png`, where the channels' cell outlines hide their wiring at that scale.
+The picture is the routed bank partition (four table macros along the north edge, the forwarding and compare logic in the two pin channels and the band below them), drawn from its GDS of the second pass (`runs/second_pass.rst`; the third and fourth passes rebuilt it byte for byte). The routed signature partition of the third pass (`runs/third_pass.rst`) is in `runs/ddf_sig_route.png`, the placed top in `runs/ddf_top_place.png`, and the top's routed database of the fourth pass (`runs/fourth_pass.rst`; three detailed-route passes, violations left) in `runs/ddf_top_route.png`, where the channels' cell outlines hide their wiring at that scale.
 
 ## Targets and results
 
-Every level was synthesized from the RTL of 7ea2ece (the assertion guard). In the third pass (`runs/third_pass.rst`, flow of 5c3bfa7) the signature partition was rebuilt from its clock tree, with its profile macros clocked from the tree's root through a feed buffer, and signed off (SIGNOFF PASS, recorded in `runs/signoff.csv` at 9d56922). The bank was run again through make after each flow change and came out byte-identical to its second pass, signed off at 433240b. The top was rebuilt from its floorplan on the doubled M7 grid in the project's own build, with the bank's second-pass views and the signature partition's first-pass views through detailed routing, and its final stage by hand on the signature partition's new views; its full sign-off run is recorded at e1ce976. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
+Every level was synthesized from the RTL of 7ea2ece (the assertion guard). In the third pass (`runs/third_pass.rst`, flow of 5c3bfa7) the signature partition was rebuilt from its clock tree, with its profile macros clocked from the tree's root through a feed buffer, and signed off (SIGNOFF PASS, recorded in `runs/signoff.csv` at 9d56922). The bank was run again through make after each flow change and came out byte-identical to its second pass, signed off at 433240b. The top was rebuilt from its floorplan on the doubled M7 grid in the project's own build, with the bank's second-pass views and the signature partition's first-pass views through detailed routing, and its final stage by hand on the signature partition's new views; its full sign-off run is recorded at e1ce976. In the fourth pass (`runs/fourth_pass.rst`, flow of 3a23a5d) the top was rebuilt under make from its clock tree on both partitions' current views, with its tree balanced on a global route of its own and a repair on the route stage's fresh routes; its full sign-off run is recorded at 00937b8. The bank and the signature partition were rebuilt byte for byte and signed off again on their re-streamed GDS with the same figures, also recorded at 00937b8. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
 
-Bank partition (`ddf_bank`), full sign-off run of the second pass (repeated in the third pass with the same figures): SIGNOFF PASS, 27 checks passed.
+Bank partition (`ddf_bank`), full sign-off run of the second pass (repeated in the third and fourth passes with the same figures): SIGNOFF PASS, 27 checks passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -25,7 +25,7 @@ Bank partition (`ddf_bank`), full sign-off run of the second pass (repeated in t
 | utilization | 52% | 48.5% placed (the floorplan check allows 46 to 54% before the clock tree); 56.1% on the final database, in `signoff/pending` | placement, target check |
 | cells | none stated | 2,462 synthesized, 2,809 placed | sign-off run, placement |
 
-Signature partition (`ddf_sig`), full sign-off run of the third pass (flow of 5c3bfa7, recorded at 9d56922): SIGNOFF PASS, 27 checks passed.
+Signature partition (`ddf_sig`), full sign-off run of the third pass (flow of 5c3bfa7, recorded at 9d56922; repeated in the fourth pass with the same figures): SIGNOFF PASS, 27 checks passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,69 +40,70 @@ Signature partition (`ddf_sig`), full sign-off run of the third pass (flow of 5c
 | utilization | 46% | 42.6% placed; 45.3% on the final database | placement, target check |
 | cells | none stated | 13,001 synthesized, 12,572 at sign-off (buffers and ties aside) | sign-off run |
 
-Top (`ddf_top`), full sign-off run of the third pass in the project's own build (flow of 5c3bfa7 through detailed routing, final stage by hand on the signature partition's new views, recorded in `runs/signoff.csv` at e1ce976): SIGNOFF FAIL, 22 checks passed. Slack failed, routing, DRC, LVS and electrical are open (listed in `signoff/pending`), and ir and clocks failed only because their pending rows from the second pass found nothing failing under them (removed since). Both partitions' runs passed, so levels passed.
+Top (`ddf_top`), full sign-off run of the fourth pass (flow of 3a23a5d under make from the clock tree, recorded in `runs/signoff.csv` at 00937b8): SIGNOFF FAIL, 24 checks passed. Routing, DRC, LVS and electrical are open (listed in `signoff/pending`); slack failed only because the pending row for output hold found nothing failing under it (removed since), and a run of `--only slack,electrical` with the new pending file read both as open. Both partitions' runs passed, so levels passed.
 
-| target | limit | third pass | second pass (separate checkout) | run |
+| target | limit | fourth pass | third pass | run |
 |---|---|---|---|---|
-| setup at SS / TT / FF, func | 0 ps | -338.6 / -161.8 / -86.9 ps (721 of 14,588 endpoints at SS) | -260.8 / -93.2 / -13.8 ps | sign-off runs |
-| hold at SS / TT / FF | 0 ps | -109.8 / -112.3 / -116.5 ps (528 endpoints at FF, bank responses into `response_entry`) | -32.0 / -40.2 / -52.8 ps | sign-off runs |
-| output hold | 0 ps | -40.0 ps at FF on the partitions' scan outputs (7 of 43 outputs) | passed | sign-off runs |
-| slew, capacitance | Liberty limits | 302 pins over 320 ps at SS (worst 892.4 ps), 1 driver over | 267 pins (worst 742.6 ps), 2 drivers | sign-off runs |
+| setup at SS / TT / FF, func | 0 ps | -153.1 / +24.9 / +119.8 ps (508 of 14,588 endpoints at SS; a stash clock gate's enable) | -338.6 / -161.8 / -86.9 ps | sign-off runs |
+| hold at SS / TT / FF | 0 ps | -31.1 / -34.9 / -34.8 ps (20 endpoints at FF; scan hops and engine registers) | -109.8 / -112.3 / -116.5 ps | sign-off runs |
+| output hold | 0 ps | passed | -40.0 ps at FF (scan outputs) | sign-off runs |
+| slew, capacitance | Liberty limits | 321 pins over 320 ps at SS (worst 1,615 ps behind `req_entry[77]`), 2 drivers over | 302 pins (worst 892.4 ps), 1 driver | sign-off runs |
 | port buffers | every port buffered | passed | passed | sign-off runs |
-| port skew; clock-pin slew at TT | 42 ps; 60 ps | 31.2 ps at SS; 40.8 ps | 89.5 ps; passed | sign-off runs |
-| static IR drop | 2.0% for the top | 1.57% VDD, 1.58% VSS, worst at bank 3 and bank 2 (doubled M7 straps) | not valid (no partition power); 2.20% in the first pass | sign-off runs |
-| power | none stated | 135.5 mW (113.2 mW in the macros) | 21.46 mW (top only) | sign-off runs |
-| routing, LVS | clean | 31 of 35 router items fail (4,459 shorts); 430 LVS shorts | 31 of 35; 396 shorts | sign-off runs |
-| DRC | clean | 15 of 18 rule items fail (939 M4.AUX.3, 750 M4.S.1, 570 M4.S.2 among them) | 17 of 20 | sign-off runs |
-| crossings, levels | clean; every level signed off | passed; passed | passed; failed (no partition runs there) | sign-off runs |
-| detailed-route violations after three passes | 0 | 17,124 | 15,943 | flow logs |
+| port skew; clock-pin slew at TT | 42 ps; 60 ps | 28.7 ps at SS; 40.8 ps | 31.2 ps; 40.8 ps | sign-off runs |
+| static IR drop | 2.0% for the top | 1.57% VDD, 1.58% VSS, worst at bank 3 and bank 2 | 1.57%, 1.58% | sign-off runs |
+| power | none stated | 135.4 mW (113.2 mW in the macros) | 135.5 mW | sign-off runs |
+| routing, LVS | clean | 30 of 34 router items fail (4,175 shorts); 439 LVS shorts | 31 of 35 (4,459 shorts); 430 | sign-off runs |
+| DRC | clean | 16 of 19 rule items fail (912 M4.AUX.3, 674 M4.S.1, 562 M4.S.2 among them) | 15 of 18 | sign-off runs |
+| crossings, levels | clean; every level signed off | passed; passed | passed; passed | sign-off runs |
+| detailed-route violations after three passes | 0 | 16,244 | 17,124 | flow logs |
 | bench, gate-level simulation, equivalence, coverage, mutants | every run passes | passed (mutants 27 of 30, 18 of 20) | passed | sign-off runs |
 
 Whole design:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 840 ps | bank +5.9 ps and signature +5.4 ps signed off (433240b, 9d56922); top, third pass: -3.3 ps after its tree, -64.1 ps on its global routes after repair, -228.5 ps on the route stage's fresh routes and -338.6 ps at sign-off after 4,992 threshold swaps (hold -116.5 ps at FF) | sign-off runs, flow logs of the third pass |
-| flat timing, whole hierarchy | 0 ps | setup -338.6 / -161.8 / -86.9 ps, hold -60.9 / -59.3 / -72.3 ps at SS / TT / FF on the third pass's GDS set; hold inside each partition flat equals or exceeds its own run | `make flat-timing`, `runs/third_pass.rst` |
-| scan shift through every chain | every chain shifts | nine chains (3,393 to 8 flops) passed in 3,649 cycles on the third pass's routed netlists, in 14 minutes | `scripts/scan_shift.py` (run by hand, see `runs/third_pass.rst`) |
+| core clock at SS | 840 ps | bank +5.9 ps and signature +5.4 ps signed off (433240b, 9d56922; again at 00937b8); top, fourth pass: -111.7 ps after its tree on the tree's global routes, -15.0 ps on its global routes after repair, -301.3 ps on the route stage's fresh routes, -51.3 ps after the last repair on them and -308.7 ps on the global route after it, -153.1 ps at sign-off after 3,792 threshold swaps (hold -34.9 ps) | sign-off runs, flow logs of the fourth pass |
+| flat timing, whole hierarchy | 0 ps | setup -293.1 / -113.9 / +21.2 ps, hold -31.1 / -34.9 / -34.8 ps at SS / TT / FF on the fourth pass's GDS set; banks' inner hold flat equals their own runs; the signature partition reads -16.3 ps at FF flat (a header port path into it) against +6.4 ps alone | `make flat-timing`, `runs/fourth_pass.rst` |
+| scan shift through every chain | every chain shifts | nine chains (3,393 to 8 flops) passed in 3,649 cycles on the third pass's routed netlists, in 14 minutes; not run on the fourth pass's top | `scripts/scan_shift.py` (run by hand, see `runs/third_pass.rst`) |
 | throughput | at least 500 packets per 1,000 cycles | 500.1 | bench `+test=workload` at 89.5% occupancy |
 | lost inserts at 90% occupancy | none stated | 3.9 per million in four long RTL runs; 0 in the bench's workload; model 0 (revision A), about 16 (revision B) | `doc/model.rst`, Lost inserts in the RTL against the model |
 | line and branch coverage | 90% | top 99.6% and 99.5%, both partitions 100%, no exclusions | `signoff run --only coverage` at each level, in the CI run of a0d60b0 |
 | mutants | 26 of 30 and 14 of 20 | top 27 and 18, signature 29 and 19, bank 29 and 14 | `signoff run --only mutants` in the CI run of a0d60b0 |
-| top channels | at most 12 um | widest 11.61 um on the third pass's final top; 10.8 um west and south, 8.6 um north of the banks, 11.3 um above the signature partition | target check of the third pass; top floorplan of 8fcb5c8 |
-| SLVT share | at most 25% of cells | 3.2% bank, 2.1% signature, 18.2% top on the final databases of the third pass | target check of the third pass |
-| spares | 2.5% of cell area, within 20 um | 2.41% bank, 2.68% signature, 2.16% top on the final databases (reach 12.8, 8.2 and 10.3 um); bank and top under (in `signoff/pending`) | target check of the third pass |
-| static IR drop | 2.5% (2.0% top, 0.5% per partition) | top 1.58% (third pass, doubled M7 straps) and bank 0.40%: 1.98% summed over the levels; signature 0.28% | sign-off runs, target check of the third pass |
+| top channels | at most 12 um | widest 11.61 um on the fourth pass's final top; 10.8 um west and south, 8.6 um north of the banks, 11.3 um above the signature partition | target check of the fourth pass; top floorplan of 8fcb5c8 |
+| SLVT share | at most 25% of cells | 3.2% bank, 2.1% signature, 14.6% top on the final databases of the fourth pass | target check of the fourth pass |
+| spares | 2.5% of cell area, within 20 um | 2.41% bank, 2.68% signature, 2.13% top on the final databases (reach 12.8, 8.2 and 10.0 um); bank and top under (in `signoff/pending`) | target check of the fourth pass |
+| static IR drop | 2.5% (2.0% top, 0.5% per partition) | top 1.58% (fourth pass, doubled M7 straps) and bank 0.40%: 1.98% summed over the levels; signature 0.28% | sign-off runs, target check of the fourth pass |
 | cells (synthesized) | planned 116,000 | 46,058: `ddf_sig` 13,001, `ddf_bank` 2,462 each, top 23,209 | synthesis |
 | slots per bucket | 3 to 5 | 4 (18 SRAMs) | `runs/synthesis_first.rst` |
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. Both partitions are signed off: the bank on its second-pass GDS (433240b; rebuilt byte for byte in the third pass) and the signature partition on its third-pass GDS (9d56922). The top was rebuilt to GDS in the third pass and its sign-off run fails on setup (-338.6 ps at SS), hold (-116.5 ps at FF), output hold on the scan outputs, slew and the router's leftovers (17,124 violations after three passes); its IR drop (1.58%), port skew (31.2 ps), clock-pin slew, port buffers, crossings and levels pass.
+The design is not signed off, and the RTL is not frozen. Both partitions are signed off: the bank on its second-pass layout (433240b) and the signature partition on its third-pass layout (9d56922), each rebuilt byte for byte and signed off again with the same figures in the fourth pass (00937b8). The top was rebuilt from its clock tree in the fourth pass and its sign-off run fails on setup at SS (-153.1 ps; TT and FF pass), hold (-34.9 ps, 20 endpoints at FF), slew and the router's leftovers (16,244 violations after three passes); its output hold, IR drop (1.58%), port skew (28.7 ps), clock-pin slew, port buffers, crossings and levels pass.
 
 Closed:
 - RTL of every unit at full size, lint clean. The stash has a second write port, so a new stash entry no longer cancels a kick write. This took the lost inserts at 90% from 686 to 3.9 per million (`doc/model.rst`), and its design review is rows T1 to T3 of `doc/design_review.rst`. The RTL assertions start only once a reset has acted, so gate-level runs from random or all-ones starts pass.
 - Specification, interface note, design review, integration notes and the reference model.
 - Self-checking top-level testbench (twelve runs) and a bench at the bank's own ports (four runs). Coverage and the mutation checks pass at every level and run in CI. The bank's mutation figure rests on its own bench, which is an extra bench and does not count at a release. The top's bench alone catches 22 of 30 and 10 of 20 there.
 - Constraints for both modes, and `signoff run --early` at every level.
-- The bank partition: routed clean to GDS and signed off (SIGNOFF PASS, 27 checks, `runs/signoff.csv` at 433240b). Run again through make after each flow change of the third pass, it came out byte-identical.
+- The bank partition: routed clean to GDS and signed off (SIGNOFF PASS, 27 checks, `runs/signoff.csv` at 433240b). Run again through make after each flow change of the third and fourth passes, it came out byte-identical.
 - The signature partition: its profile macros are clocked from the tree's root through a feed buffer, which took hold on the route stage's fresh routes from -24.7 to +9.0 ps and the last repair from 1,052 to 332 buffers. It routed clean in 14 passes (49 minutes) and is signed off (SIGNOFF PASS, 27 checks, `runs/signoff.csv` at 9d56922): setup +5.4 ps at SS, hold +6.4 ps at FF, drop 0.28%.
 - Every input is buffered at its pin in placement, and every scan input by the stitch. The route stage repairs slew, capacitance, setup and hold on its fresh global routes, in a second round where the first leaves a miss; the final stage swaps the late port registers' clock cells before its setup swaps.
 - The top's grid with doubled M7 straps: sign-off drop 1.57% VDD and 1.58% VSS against the top's 2.0%, and 1.98% summed with the bank's own against 2.5% (target check).
-- Top port skew: 31.2 ps at SS against 42 ps in the third pass's run.
-- The scan shift simulation through all nine chains passed on the third pass's routed netlists.
+- Top port skew: 28.7 ps at SS against 42 ps in the fourth pass's run, and output hold passes there.
+- The top's tree is balanced on a global route of its own: the free registers' branch is delayed at its head until it meets the gated registers' mean (519.2 and 524.5 ps at SS, where the third pass's tree left them 146 ps apart on global routes). Hold at sign-off went from -116.5 to -34.9 ps and setup at SS from -338.6 to -153.1 ps.
+- The top's route stage repairs on its fresh global routes and routes every net afresh again, without the incremental router that had stopped with GRT-0228.
+- The scan shift simulation through all nine chains passed on the third pass's routed netlists (not run on the fourth pass's).
 - Physical flow through GDS at every level. Every stage reruns when the content of its inputs changes. `make signoff`, `make handoff` and `make flat-timing` are written (`flow/signoff.mk`), with failing cases for their checks in CI.
 - Four-state reset check and the revision B kept-net check, in CI.
 
 Open. Misses of a sign-off run stand in `signoff/pending` with their figures (the project's own checks list theirs under keys without a colon). Neither partition has a sign-off miss left.
-- Top, third pass (`runs/third_pass.rst`): built on the bank's second-pass views and, through detailed routing, the signature partition's first-pass views; its final stage and GDS were run by hand on the signature partition's new views, because make would have started the top again from placement. The top's stamps in the build are therefore stale, and its next run starts from placement.
-- Top timing: after the tree -3.3 ps of setup and -33.0 ps of hold at FF (hold repair stops within its margin, RSZ-0064); on the route stage's fresh routes -228.5 and -121.2 ps; at sign-off -338.6 and -116.5 ps. The worst setup path runs from the decision into the issue registers (`req_entry`), whose D pins see up to 892 ps of slew on long channel nets; the worst hold paths run from the banks' responses into `response_entry`. The top's tree spreads its registers' clock arrivals over 472 ps at SS after the tree, and its gated branches come out late. This run ended worse than the second pass on hold, and the cause was not found.
-- Top route stage: a repair on the fresh global routes stopped in the incremental router with GRT-0228 in the second pass, so the top skips it and goes to detailed routing with its fresh routes, which stops after three passes.
-- Top output hold: -40.0 ps at FF from the partitions' scan outputs to the top's scan output ports.
-- Target check (first result, third pass): the bank's final utilization is 56.1% against 52% +-2 (48.5% at placement), and the spares take 2.41% (bank) and 2.16% (top) of the cell area against 2.5 to 3.5%.
-- Flat timing of the whole hierarchy on the third pass's GDS set: setup -338.6 / -161.8 / -86.9 ps and hold -60.9 / -59.3 / -72.3 ps at SS / TT / FF. Its worst hold at FF runs from the signature partition's `pkt_data[40]` into the top's `u_packet_queue.arrival_data[40]`, and at SS from the top's `response_entry[121]` into the engine's gated `swap_stamp_next[9]`.
-- Not run: `make signoff` from a clean checkout. In this pass the signature partition ran from its tree stage to GDS in 70 minutes and the bank's route, final and view stages in 40, while the top took 3 h 40 min from its floorplan to GDS on 5 to 10 threads, and the three levels' sign-off runs about 80 minutes; a clean run is therefore expected to take seven to eight hours, and it was not started.
-- RTL freeze is not declared. The top's worst paths run from the decision through the arbiter's issue multiplexers into `req_entry` over long channel nets, and its worst hold paths are set by its tree; whether the RTL's structure (one decision driving the issue registers of all four banks) should change for the channels' congestion is not settled.
+- Top, fourth pass (`runs/fourth_pass.rst`): rebuilt under make from its clock tree on both partitions' current views, so its stamps agree with the build again.
+- Top timing: after the tree -111.7 ps of setup and -27.5 ps of hold at FF on the tree's global routes; on the global-route stage's routes after repair -15.0 and -39.2 ps; on the route stage's fresh routes -301.3 and -56.5 ps, after the last repair on them -51.3 and -37.8 ps, and on the global route after that -308.7 and -30.3 ps; at sign-off -153.1 ps (SS) and -34.9 ps. The tree's trunk nets are detoured on every global route (the partition clock net 348.3 um for 138.0 um of half-perimeter), so the clock's mean arrival moved 58 ps between the route stage's two routes, and a repair made on one route is partly lost on the next. The worst setup path ends on a stash clock gate's enable, and the worst slew pins sit behind `req_entry[77]`, whose output drives 86.3 fF on a net laid out by the last global route after the repair.
+- Top hold: 20 endpoints at FF (-34.8 ps), scan hops into the verdict FIFO and engine registers; the last repair stopped within margin (RSZ-0064).
+- Target check (fourth pass): the bank's final utilization is 56.1% against 52% +-2 (48.5% at placement), and the spares take 2.41% (bank) and 2.13% (top) of the cell area against 2.5 to 3.5%.
+- Flat timing of the whole hierarchy on the fourth pass's GDS set: setup -293.1 / -113.9 / +21.2 ps and hold -31.1 / -34.9 / -34.8 ps at SS / TT / FF. Setup at SS reads 140 ps worse than the top's own run, on the path from `req_entry[77]` into bank 1's write-data register, which the top's run times by the bank's view. The signature partition's worst flat hold at FF (-16.3 ps) is a header port path (`hdr_data[118]` into `u_sig/beat0[118]`), against +6.4 ps in its own run; neither was read further.
+- Not run: `make signoff` from a clean checkout. In the fourth pass the top took 70 minutes for its tree stage (its repairs now read global routes), 25 for its global-route stage, 71 for its route stage (40 of them in detailed routing) and 5 for its final stage on 10 threads; the three levels' sign-off runs take about 80 minutes. A clean run is expected to take seven to eight hours, and it was not started.
+- RTL freeze is not declared. In the fourth pass the top's worst setup path at sign-off runs from the decision into a stash clock gate's enable (before the final stage's threshold swaps it ran from `response_live` into the engine's victim registers), and its worst slew sits on the issue registers' (`req_entry`) long channel nets; whether the RTL's structure (one decision driving the issue registers of all four banks) should change for the channels' congestion is not settled.
 - Revision B is not started.
 - Weaknesses: the scrubber's deadline is not proved against every traffic sequence. No directed case places a scrub or kick read exactly two cycles before a probe's write. The specification does not state when a chain takes and releases its stash claim, and no assertion holds that an entry is claimed by at most one chain. A configuration slot read ends a kick chain instead of repeating its step (rare, not measured). STASH_INS is checked only by an assertion. The flow's partition insertion (mean over its scan flops) and sign-off's clock latency figure differ, and which one the top should use is not settled. OpenROAD reads its script in blocks while it runs, so a flow script changed in place during a run breaks that run. The signature partition's tree stage inserts about 800 hold buffers before routing; which endpoints need them was read only in part (309 flop data pins and 14 scan inputs below zero before the repair, in a scratch run).
 - The locked `cells` figures are twice the requirements' estimates (`size_limits` in `signoff/pending`).
