@@ -169,7 +169,7 @@ Flat setup at SS reads 140 ps worse than the top's own run: its worst path runs 
    PASS ir_drop: top 1.58% + ddf_bank 0.40% = 1.98%
    CHECK TARGETS FAIL: 2 of 4 failed
 
-The scan shift simulation was not run on this pass's netlists.
+The scan shift simulation (``scripts/scan_shift.py``, Icarus) ran on the three levels' final netlists of this pass, by hand with the command of ``make scan-shift-final`` (the build's stamps agree with it now, but a dry run of make lists every stage, so the command was run alone): 3,649 shift cycles through all nine chains (3,393, 3,393 and 8 flops at the top, 923 and 922 in the signature partition, 696 in each bank) passed in 943 seconds.
 
 What follows
 ------------

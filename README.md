@@ -64,7 +64,7 @@ Whole design:
 |---|---|---|---|
 | core clock at SS | 840 ps | bank +5.9 ps and signature +5.4 ps signed off (433240b, 9d56922; again at 00937b8); top, fourth pass: -111.7 ps after its tree on the tree's global routes, -15.0 ps on its global routes after repair, -301.3 ps on the route stage's fresh routes, -51.3 ps after the last repair on them and -308.7 ps on the global route after it, -153.1 ps at sign-off after 3,792 threshold swaps (hold -34.9 ps) | sign-off runs, flow logs of the fourth pass |
 | flat timing, whole hierarchy | 0 ps | setup -293.1 / -113.9 / +21.2 ps, hold -31.1 / -34.9 / -34.8 ps at SS / TT / FF on the fourth pass's GDS set; banks' inner hold flat equals their own runs; the signature partition reads -16.3 ps at FF flat (a header port path into it) against +6.4 ps alone | `make flat-timing`, `runs/fourth_pass.rst` |
-| scan shift through every chain | every chain shifts | nine chains (3,393 to 8 flops) passed in 3,649 cycles on the third pass's routed netlists, in 14 minutes; not run on the fourth pass's top | `scripts/scan_shift.py` (run by hand, see `runs/third_pass.rst`) |
+| scan shift through every chain | every chain shifts | nine chains (3,393 to 8 flops) passed in 3,649 cycles on the fourth pass's routed netlists, in 16 minutes (and on the third pass's) | `scripts/scan_shift.py` with the command of `make scan-shift-final`, run by hand (`runs/fourth_pass.rst`) |
 | throughput | at least 500 packets per 1,000 cycles | 500.1 | bench `+test=workload` at 89.5% occupancy |
 | lost inserts at 90% occupancy | none stated | 3.9 per million in four long RTL runs; 0 in the bench's workload; model 0 (revision A), about 16 (revision B) | `doc/model.rst`, Lost inserts in the RTL against the model |
 | line and branch coverage | 90% | top 99.6% and 99.5%, both partitions 100%, no exclusions | `signoff run --only coverage` at each level, in the CI run of a0d60b0 |
@@ -92,7 +92,7 @@ Closed:
 - Top port skew: 28.7 ps at SS against 42 ps in the fourth pass's run, and output hold passes there.
 - The top's tree is balanced on a global route of its own: the free registers' branch is delayed at its head until it meets the gated registers' mean (519.2 and 524.5 ps at SS, where the third pass's tree left them 146 ps apart on global routes). Hold at sign-off went from -116.5 to -34.9 ps and setup at SS from -338.6 to -153.1 ps.
 - The top's route stage repairs on its fresh global routes and routes every net afresh again, without the incremental router that had stopped with GRT-0228.
-- The scan shift simulation through all nine chains passed on the third pass's routed netlists (not run on the fourth pass's).
+- The scan shift simulation through all nine chains passed on the third and fourth passes' routed netlists.
 - Physical flow through GDS at every level. Every stage reruns when the content of its inputs changes. `make signoff`, `make handoff` and `make flat-timing` are written (`flow/signoff.mk`), with failing cases for their checks in CI.
 - Four-state reset check and the revision B kept-net check, in CI.
 
