@@ -90,7 +90,7 @@ Closed:
 - Every input is buffered at its pin in placement, and every scan input by the stitch. The route stage repairs slew, capacitance, setup and hold on its fresh global routes, in a second round where the first leaves a miss; the final stage swaps the late port registers' clock cells before its setup swaps.
 - The top's grid with doubled M7 straps: sign-off drop 1.57% VDD and 1.58% VSS against the top's 2.0%, and 1.98% summed with the bank's own against 2.5% (target check).
 - Top port skew: 28.7 ps at SS against 42 ps in the fourth pass's run, and output hold passes there.
-- The top's tree is balanced on a global route of its own: the free registers' branch is delayed at its head until it meets the gated registers' mean (519.2 and 524.5 ps at SS, where the third pass's tree left them 146 ps apart on global routes). Hold at sign-off went from -116.5 to -34.9 ps and setup at SS from -338.6 to -153.1 ps.
+- The top's tree is balanced on a global route of its own: the free registers' branch is delayed at its head until it meets the gated registers' mean (519.2 and 524.5 ps at SS, where the third pass's tree script left them 146 ps apart on global routes of the same placement, in a scratch run). Hold at sign-off went from -116.5 to -34.9 ps and setup at SS from -338.6 to -153.1 ps.
 - The top's route stage repairs on its fresh global routes and routes every net afresh again, without the incremental router that had stopped with GRT-0228.
 - The scan shift simulation through all nine chains passed on the third and fourth passes' routed netlists.
 - Physical flow through GDS at every level. Every stage reruns when the content of its inputs changes. `make signoff`, `make handoff` and `make flat-timing` are written (`flow/signoff.mk`), with failing cases for their checks in CI.
@@ -116,7 +116,7 @@ The test command is
 
     bash .ci/run
 
-which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict and hand-off checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` at commit 9d56922 in 885 s, at 181dd93 in 984 s, and at 00937b8 in 962 s, beside other runs. The commits after 00937b8 change only the README and the run records.
+which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict and hand-off checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` at commit 9d56922 in 885 s, at 181dd93 in 984 s, at 00937b8 in 962 s, and at e413b6b in 924 s, beside other runs. The commit that records this changes only the README.
 
 Other targets:
 
