@@ -42,7 +42,7 @@ build/$(1)/6_final.hash: FORCE build/$(1)/6_route.hash flow/final.tcl flow/final
 	$$(write_stamp)
 
 build/$(1)/6_final.odb: build/$(1)/6_final.hash build/$(1)/6_route.odb
-	$(call pnr_env,$(1)) $(call openroad_run,$(1),6_final) flow/final.tcl
+	$(call pnr_env,$(1)) ROUTED_STAGE=6_route $(call openroad_run,$(1),6_final) flow/final.tcl
 	$(call pnr_env,$(1)) $(call openroad_run,$(1),6_final_swap) flow/final_swap.tcl
 
 build/$(1)/6_final.def build/$(1)/6_final.v: build/$(1)/6_final.odb

@@ -1,7 +1,7 @@
 # TOP CLOCK TREE, ROUTING AND FINAL DATABASE
 # The partitions' timing views join the kit's Liberty of their corner,
 # which every stage from the clock tree on reads corner by corner.
-.PHONY: final-ddf_top
+.PHONY: final-ddf_top eco
 
 partition_libs = $(foreach level,$(PARTITIONS),build/$(level)/views/$(level)_$(1).lib)
 top_backend_env = $(call pnr_env,ddf_top) \
@@ -10,6 +10,7 @@ top_backend_env = $(call pnr_env,ddf_top) \
 cts: build/ddf_top/5_cts.odb
 global: build/ddf_top/6_global.odb
 route: build/ddf_top/6_route.odb
+eco: build/ddf_top/6_eco.odb
 final: build/ddf_top/6_final.odb
 gds: build/ddf_top/6_final.gds
 
@@ -33,11 +34,20 @@ build/ddf_top/6_route.hash: FORCE build/ddf_top/6_global.hash flow/route.tcl flo
 build/ddf_top/6_route.odb: build/ddf_top/6_route.hash build/ddf_top/6_global.odb
 	$(top_backend_env) $(call openroad_run,ddf_top,6_route) flow/route.tcl
 
-build/ddf_top/6_final.hash: FORCE build/ddf_top/6_route.hash flow/final.tcl flow/final_swap.tcl $(BACKEND_COMMON)
+# The ECO stage repairs on the extracted routes and routes the changed
+# nets (flow/eco.tcl).
+build/ddf_top/6_eco.hash: FORCE build/ddf_top/6_route.hash flow/eco.tcl flow/routing_layers.tcl $(BACKEND_COMMON)
 	$(write_stamp)
 
-build/ddf_top/6_final.odb: build/ddf_top/6_final.hash build/ddf_top/6_route.odb
-	$(top_backend_env) $(call openroad_run,ddf_top,6_final) flow/final.tcl
+build/ddf_top/6_eco.odb: build/ddf_top/6_eco.hash build/ddf_top/6_route.odb
+	$(top_backend_env) ECO_STEP=extract $(call openroad_run,ddf_top,6_eco_extract) flow/eco.tcl
+	$(top_backend_env) ECO_STEP=repair $(call openroad_run,ddf_top,6_eco) flow/eco.tcl
+
+build/ddf_top/6_final.hash: FORCE build/ddf_top/6_eco.hash flow/final.tcl flow/final_swap.tcl $(BACKEND_COMMON)
+	$(write_stamp)
+
+build/ddf_top/6_final.odb: build/ddf_top/6_final.hash build/ddf_top/6_eco.odb
+	$(top_backend_env) ROUTED_STAGE=6_eco $(call openroad_run,ddf_top,6_final) flow/final.tcl
 	$(top_backend_env) $(call openroad_run,ddf_top,6_final_swap) flow/final_swap.tcl
 
 build/ddf_top/6_final.def build/ddf_top/6_final.v: build/ddf_top/6_final.odb

@@ -1,4 +1,6 @@
-read_db $::env(BUILD_DIR)/6_route.odb
+# The top's routed database comes from its ECO stage (flow/eco.tcl), the
+# partitions' from their route stage.
+read_db $::env(BUILD_DIR)/$::env(ROUTED_STAGE).odb
 source flow/backend_setup.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
