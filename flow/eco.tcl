@@ -12,8 +12,10 @@ source flow/routing_layers.tcl
 # -386.6 ps of setup at SS, 38.0 ps of hold at FF and 338 pins over the
 # slew limit, against -308.7 ps, -30.3 ps and 152 on the last global
 # routes. This stage repairs on the extracted wires, legalizes only the
-# cells it changed, routes the changed nets and lets the router go on
-# with the violations left from the route stage.
+# cells it changed and routes the changed nets. On the fourth pass's
+# routed top those nets came out far around their guides in the north
+# channel, and the final stage read -1,913.4 ps on this stage's database,
+# so the final stage does not read it (flow/backend_top.mk).
 
 # NET NAMES
 # insert_buffer can give a buffer and its output net the same name (the

@@ -1,5 +1,4 @@
-# The top's routed database comes from its ECO stage (flow/eco.tcl), the
-# partitions' from their route stage.
+# ROUTED_STAGE names the routed database (every level's route stage).
 read_db $::env(BUILD_DIR)/$::env(ROUTED_STAGE).odb
 source flow/backend_setup.tcl
 set ::clock_tree_built 1

@@ -91,4 +91,11 @@ top last repair, rerouted    ddf_top  global route       -308.7   -32,746.1  -30
 top routed, fourth pass      ddf_top  GDS                -153.5   -21,983.6  -38.0  0        16,244                 fourth_pass.rst
 top sign-off, fourth pass    ddf_top  signoff FAIL       -153.1              -34.8  0        16,244   6052.7        fourth_pass.rst
 flat timing, fourth GDS set  all      flat sta, SS       -293.1   -23,820.4  -34.8                                  fourth_pass.rst
+top ECO repair, extracted    ddf_top  ECO repair         -10.7    -34.0      +10.1                                  fifth_pass.rst
+top ECO, changed nets routed ddf_top  detailed route                                 11       14,641                 fifth_pass.rst
+top final on the ECO db      ddf_top  final, extracted   -1,853.7 -856,712.9 +1.8   11       14,641                 fifth_pass.rst
+top final rebuilt from route ddf_top  GDS                -153.5   -21,983.6  -38.0  0        16,244                 fifth_pass.rst
+bank sign-off, fifth pass    ddf_bank signoff PASS       +5.9     0          +17.0  0        0        564.1         fifth_pass.rst
+sig sign-off, fifth pass     ddf_sig  signoff PASS       +5.4     0          +6.4   0        0        2471.9        fifth_pass.rst
+top sign-off, fifth pass     ddf_top  signoff OPEN       -153.1              -34.8  0        16,244   6052.7        fifth_pass.rst
 ============================ ======== ================== ======== ========== ====== ======== ======== ============= ===============================

@@ -8,9 +8,9 @@ The picture is the routed bank partition (four table macros along the north edge
 
 ## Targets and results
 
-Every level was synthesized from the RTL of 7ea2ece (the assertion guard). In the third pass (`runs/third_pass.rst`, flow of 5c3bfa7) the signature partition was rebuilt from its clock tree, with its profile macros clocked from the tree's root through a feed buffer, and signed off (SIGNOFF PASS, recorded in `runs/signoff.csv` at 9d56922). The bank was run again through make after each flow change and came out byte-identical to its second pass, signed off at 433240b. The top was rebuilt from its floorplan on the doubled M7 grid in the project's own build, with the bank's second-pass views and the signature partition's first-pass views through detailed routing, and its final stage by hand on the signature partition's new views; its full sign-off run is recorded at e1ce976. In the fourth pass (`runs/fourth_pass.rst`, flow of 3a23a5d) the top was rebuilt under make from its clock tree on both partitions' current views, with its tree balanced on a global route of its own and a repair on the route stage's fresh routes; its full sign-off run is recorded at 00937b8. The bank and the signature partition were rebuilt byte for byte and signed off again on their re-streamed GDS with the same figures, also recorded at 00937b8. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
+Every level was synthesized from the RTL of 7ea2ece (the assertion guard). In the third pass (`runs/third_pass.rst`, flow of 5c3bfa7) the signature partition was rebuilt from its clock tree, with its profile macros clocked from the tree's root through a feed buffer, and signed off (SIGNOFF PASS, recorded in `runs/signoff.csv` at 9d56922). The bank was run again through make after each flow change and came out byte-identical to its second pass, signed off at 433240b. The top was rebuilt from its floorplan on the doubled M7 grid in the project's own build, with the bank's second-pass views and the signature partition's first-pass views through detailed routing, and its final stage by hand on the signature partition's new views; its full sign-off run is recorded at e1ce976. In the fourth pass (`runs/fourth_pass.rst`, flow of 3a23a5d) the top was rebuilt under make from its clock tree on both partitions' current views, with its tree balanced on a global route of its own and a repair on the route stage's fresh routes; its full sign-off run is recorded at 00937b8. The bank and the signature partition were rebuilt byte for byte and signed off again on their re-streamed GDS with the same figures, also recorded at 00937b8. In the fifth pass (`runs/fifth_pass.rst`) an ECO stage on the top's routed database was written and run (55b9728, `make eco`): its repair on the extracted wires reached -10.7 ps of setup at SS, +10.1 ps of hold at FF and no pin over the slew limit, but the router laid the changed nets out far around their guides in the north channel, and the final stage read -1,853.7 ps on its database. The stage was taken off the way to the final database; the three levels' final databases were rebuilt from their route stages under make with the same figures, both partitions were signed off again on their re-streamed GDS with the same figures, and the top's full sign-off run was repeated on its rebuilt GDS with `--record` (SIGNOFF OPEN, 24 passed, every miss listed in `signoff/pending`; `runs/signoff.csv` unchanged). The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
 
-Bank partition (`ddf_bank`), full sign-off run of the second pass (repeated in the third and fourth passes with the same figures): SIGNOFF PASS, 27 checks passed.
+Bank partition (`ddf_bank`), full sign-off run of the second pass (repeated in the third, fourth and fifth passes with the same figures): SIGNOFF PASS, 27 checks passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -25,7 +25,7 @@ Bank partition (`ddf_bank`), full sign-off run of the second pass (repeated in t
 | utilization | 52% | 48.5% placed (the floorplan check allows 46 to 54% before the clock tree); 56.1% on the final database, in `signoff/pending` | placement, target check |
 | cells | none stated | 2,462 synthesized, 2,809 placed | sign-off run, placement |
 
-Signature partition (`ddf_sig`), full sign-off run of the third pass (flow of 5c3bfa7, recorded at 9d56922; repeated in the fourth pass with the same figures): SIGNOFF PASS, 27 checks passed.
+Signature partition (`ddf_sig`), full sign-off run of the third pass (flow of 5c3bfa7, recorded at 9d56922; repeated in the fourth and fifth passes with the same figures): SIGNOFF PASS, 27 checks passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,7 +40,7 @@ Signature partition (`ddf_sig`), full sign-off run of the third pass (flow of 5c
 | utilization | 46% | 42.6% placed; 45.3% on the final database | placement, target check |
 | cells | none stated | 13,001 synthesized, 12,572 at sign-off (buffers and ties aside) | sign-off run |
 
-Top (`ddf_top`), full sign-off run of the fourth pass (flow of 3a23a5d under make from the clock tree, recorded in `runs/signoff.csv` at 00937b8): SIGNOFF FAIL, 24 checks passed. Routing, DRC, LVS and electrical are open (listed in `signoff/pending`); slack failed only because the pending row for output hold found nothing failing under it (removed since), and a run of `--only slack,electrical` with the new pending file read both as open. Both partitions' runs passed, so levels passed.
+Top (`ddf_top`), full sign-off run of the fourth pass (flow of 3a23a5d under make from the clock tree, recorded in `runs/signoff.csv` at 00937b8): SIGNOFF FAIL, 24 checks passed. Repeated in the fifth pass on the top's rebuilt GDS (same final database figures) with `--record`: SIGNOFF OPEN, 24 passed, routing, DRC, LVS, slack and electrical open, and the same figures in `runs/signoff.csv`. Routing, DRC, LVS and electrical are open (listed in `signoff/pending`); slack failed only because the pending row for output hold found nothing failing under it (removed since), and a run of `--only slack,electrical` with the new pending file read both as open. Both partitions' runs passed, so levels passed.
 
 | target | limit | fourth pass | third pass | run |
 |---|---|---|---|---|
@@ -78,7 +78,7 @@ Whole design:
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. Both partitions are signed off: the bank on its second-pass layout (433240b) and the signature partition on its third-pass layout (9d56922), each rebuilt byte for byte and signed off again with the same figures in the fourth pass (00937b8). The top was rebuilt from its clock tree in the fourth pass and its sign-off run fails on setup at SS (-153.1 ps; TT and FF pass), hold (-34.9 ps, 20 endpoints at FF), slew and the router's leftovers (16,244 violations after three passes); its output hold, IR drop (1.58%), port skew (28.7 ps), clock-pin slew, port buffers, crossings and levels pass.
+The design is not signed off, and the RTL is not frozen. Both partitions are signed off: the bank on its second-pass layout (433240b) and the signature partition on its third-pass layout (9d56922), each rebuilt byte for byte and signed off again with the same figures in the fourth pass (00937b8) and in the fifth. The top was rebuilt from its clock tree in the fourth pass and its sign-off run fails on setup at SS (-153.1 ps; TT and FF pass), hold (-34.9 ps, 20 endpoints at FF), slew and the router's leftovers (16,244 violations after three passes); its output hold, IR drop (1.58%), port skew (28.7 ps), clock-pin slew, port buffers, crossings and levels pass.
 
 Closed:
 - RTL of every unit at full size, lint clean. The stash has a second write port, so a new stash entry no longer cancels a kick write. This took the lost inserts at 90% from 686 to 3.9 per million (`doc/model.rst`), and its design review is rows T1 to T3 of `doc/design_review.rst`. The RTL assertions start only once a reset has acted, so gate-level runs from random or all-ones starts pass.
@@ -98,6 +98,8 @@ Closed:
 
 Open. Misses of a sign-off run stand in `signoff/pending` with their figures (the project's own checks list theirs under keys without a colon). Neither partition has a sign-off miss left.
 - Top, fourth pass (`runs/fourth_pass.rst`): rebuilt under make from its clock tree on both partitions' current views, so its stamps agree with the build again.
+- Top ECO stage, fifth pass (`runs/fifth_pass.rst`, `make eco`, not on the way to the final database). On the fourth pass's routed top it repaired on the extracted wires to -10.7 ps of setup at SS, +10.1 ps of hold at FF and no pin over the slew limit (from -386.2 ps, -34.9 ps and 338 pins), with 1,230 cells new, resized or moved. The 2,664 nets that it routed again came out far around their guides in the north channel (`net4638`: 717.1 um for 99 um of half-perimeter), and the final stage read -1,853.7 ps of setup on its database, with 14,641 router violations (16,244 in the route stage). The ECO needs room for its nets in the channels, or fewer changes there; its other findings stand: 187 of the flow's 236 slew misses after its first repair were the clock-gate copies' SE pins on `scan_en`, which functional mode holds by case analysis and the repair passes over (the tree stage makes those copies, so the fix belongs there); 67 pins stayed over the limit with their drivers taken up to the largest drive strength of their cell (BUFx24 among them, on nets of 100 to 160 um of half-perimeter), and a buffer halfway along their 26 nets cleared them; and extraction alters the wires of the database it runs in.
+- The top's router leftovers (fourth pass's report, binned by place): 4,625 at the crossing of the central channels and 3,498 north-east of the signature partition, where the north channel meets the channel beside bank 0. Both channels are filled wall to wall on M2 to M6 in the layout, while M7 carries 3,851 um of the top's 414,972 um of wire; the top's global route holds nothing back on any layer, so it reads no overflow there.
 - Top timing: after the tree -111.7 ps of setup and -27.5 ps of hold at FF on the tree's global routes; on the global-route stage's routes after repair -15.0 and -39.2 ps; on the route stage's fresh routes -301.3 and -56.5 ps, after the last repair on them -51.3 and -37.8 ps, and on the global route after that -308.7 and -30.3 ps; at sign-off -153.1 ps (SS) and -34.9 ps. The tree's trunk nets are detoured on every global route (the partition clock net 348.3 um for 138.0 um of half-perimeter), so the clock's mean arrival moved 58 ps between the route stage's two routes, and a repair made on one route is partly lost on the next. The worst setup path ends on a stash clock gate's enable, and the worst slew pins sit behind `req_entry[77]`, whose output drives 86.3 fF on a net laid out by the last global route after the repair.
 - Top hold: 20 endpoints at FF (-34.8 ps), scan hops into the verdict FIFO and engine registers; the last repair stopped within margin (RSZ-0064).
 - Target check (fourth pass): the bank's final utilization is 56.1% against 52% +-2 (48.5% at placement), and the spares take 2.41% (bank) and 2.13% (top) of the cell area against 2.5 to 3.5%.
@@ -116,7 +118,7 @@ The test command is
 
     bash .ci/run
 
-which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict and hand-off checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` at commit 9d56922 in 885 s, at 181dd93 in 984 s, at 00937b8 in 962 s, and at e413b6b in 924 s, beside other runs. The commit that records this changes only the README.
+which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict and hand-off checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` at commit 9d56922 in 885 s, at 181dd93 in 984 s, at 00937b8 in 962 s, at e413b6b in 924 s, and at 55b9728 in 814 s, beside other runs. The commit after 55b9728 changes the top's final-stage make rule, script comments and records, none of which CI runs.
 
 Other targets:
 
@@ -126,6 +128,7 @@ Other targets:
 | `make place` | floorplan, power grid, scan and placement at every level |
 | `make views` | the partitions' abstracts and timing views, one corner a session |
 | `make cts`, `make global`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, fill and GDS of every level (a stage stops on overflow, and a partition also on timing too far off for detailed routing; violations left by the router go on to the GDS, where sign-off counts them) |
+| `make eco` | the top's ECO stage on its routed database (`flow/eco.tcl`): repair on extracted wires and a new route of the changed nets; not on the way to the final database (`runs/fifth_pass.rst`) |
 | `make signoff` | every level to GDS, `signoff run` in full on the bank, the signature partition and the top (`RECORD=1` records the runs), then flat timing and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level into `build/handoff/` |
 | `make flat-timing`, `make check-targets` | flat timing of the whole hierarchy in `sta`, and the targets that `signoff` does not measure |
