@@ -80,7 +80,7 @@ The commit that records this pass changed, besides the top's make rule, only com
 
 The top's final stage ran again from the route stage's database (10 threads): its figures are the fourth pass's to the tenth of a picosecond (-386.6 ps before and -153.5 ps after 3,792 threshold swaps, -38.0 ps of hold at FF, 328 pins over the slew limit, 13 wire shapes below M7 over a partition), and the layout picture drawn from its DEF is byte-identical to the fourth pass's.
 
-The top's full sign-off run was repeated on that GDS with ``--record`` (``make signoff-ddf_top THREADS=12 RECORD=1``, 27 minutes): ``SIGNOFF OPEN ddf_top (not signed off): 24 passed; open: routing, drc, lvs, slack, electrical``, every miss under a row of ``signoff/pending``, and ``runs/signoff.csv`` came out unchanged, so its figures are the fourth pass's (setup -153.1 ps at SS, hold -34.9 ps at TT and -34.8 ps at FF, 321 slew pins, 4,175 router shorts, 439 LVS shorts, 16 of 19 DRC rule items failing). Flat timing and the scan shift were not run again: the netlists and parasitics are the fourth pass's.
+The top's full sign-off run was repeated on that GDS with ``--record`` (``make signoff-ddf_top THREADS=12 RECORD=1``, 27 minutes): ``SIGNOFF OPEN ddf_top (not signed off): 24 passed; open: routing, drc, lvs, slack, electrical``, every miss under a row of ``signoff/pending``, and ``runs/signoff.csv`` came out unchanged, so its figures are the fourth pass's (setup -153.1 ps at SS, hold -34.9 ps at TT and -34.8 ps at FF, 321 slew pins, 4,175 router shorts, 439 LVS shorts, 16 of 19 DRC rule items failing). Flat timing and the scan shift were not run again: the netlists and parasitics are the fourth pass's. ``make check-targets`` on the rebuilt final databases gave the fourth pass's figures: the bank's utilization (56.1%) and spares (2.41%) and the top's spares (2.13%) fail, the signature partition and the summed IR drop (1.98%) pass.
 
 What follows
 ------------
