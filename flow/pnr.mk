@@ -1,5 +1,11 @@
 # PHYSICAL FLOW SETTINGS
-PNR_THREADS ?= 8
+# OpenROAD's placer and router give the same result only at the same
+# thread count, so each level has its own, the count its recorded runs
+# used. PNR_THREADS on the command line overrides them all.
+PNR_THREADS_ddf_bank ?= 4
+PNR_THREADS_ddf_sig ?= 6
+PNR_THREADS_ddf_top ?= 10
+level_threads = $(or $(PNR_THREADS),$(PNR_THREADS_$(1)))
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 VIEW_CORNERS := SS TT FF
@@ -19,10 +25,10 @@ PARTITION_SS_LIBS = $(foreach level,$(PARTITIONS),build/$(level)/views/$(level)_
 
 export SS_PLAIN_LIBS TT_PLAIN_LIBS FF_PLAIN_LIBS DONT_USE_CELLS
 
-pnr_env = LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(PNR_THREADS) \
+pnr_env = LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(call level_threads,$(1)) \
 	NETLIST=build/$(1)/1_synth.v SDC=constraints/$(1).func.sdc \
 	$(if $(filter ddf_top,$(1)),PARTITION_LEFS='$(PARTITION_LEFS)' PARTITION_LIBS='$(PARTITION_SS_LIBS)')
-openroad_run = $(OPENROAD) -no_init -exit -threads $(PNR_THREADS) -log build/$(1)/logs/$(2).log
+openroad_run = $(OPENROAD) -no_init -exit -threads $(call level_threads,$(1)) -log build/$(1)/logs/$(2).log
 
 PNR_COMMON := flow/common.tcl flow/platform.mk
 pdn_script = $(if $(filter ddf_top,$(1)),flow/pdn_ddf_top.tcl,flow/pdn_partition.tcl)
