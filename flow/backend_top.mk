@@ -34,12 +34,8 @@ build/ddf_top/6_route.hash: FORCE build/ddf_top/6_global.hash flow/route.tcl flo
 build/ddf_top/6_route.odb: build/ddf_top/6_route.hash build/ddf_top/6_global.odb
 	$(top_backend_env) $(call openroad_run,ddf_top,6_route) flow/route.tcl
 
-# The ECO stage repairs on the extracted routes and routes the changed
-# nets (flow/eco.tcl). It is not on the way to the final database: on the
-# fourth pass's routed top the router laid the changed nets in the north
-# channel out up to seven times their half-perimeter, and the final
-# stage's extraction on its database read -1,913.4 ps of setup at SS,
-# against -386.6 ps on the route stage's database.
+# The ECO stage repairs hold alone on the extracted routes and routes the
+# changed nets (flow/eco.tcl); the final stage reads its database.
 build/ddf_top/6_eco.hash: FORCE build/ddf_top/6_route.hash flow/eco.tcl flow/routing_layers.tcl flow/changed_nets.tcl $(BACKEND_COMMON)
 	$(write_stamp)
 
@@ -47,11 +43,11 @@ build/ddf_top/6_eco.odb: build/ddf_top/6_eco.hash build/ddf_top/6_route.odb
 	$(top_backend_env) ECO_STEP=extract $(call openroad_run,ddf_top,6_eco_extract) flow/eco.tcl
 	$(top_backend_env) ECO_STEP=repair $(call openroad_run,ddf_top,6_eco) flow/eco.tcl
 
-build/ddf_top/6_final.hash: FORCE build/ddf_top/6_route.hash flow/final.tcl flow/final_swap.tcl $(BACKEND_COMMON)
+build/ddf_top/6_final.hash: FORCE build/ddf_top/6_eco.hash flow/final.tcl flow/final_swap.tcl $(BACKEND_COMMON)
 	$(write_stamp)
 
-build/ddf_top/6_final.odb: build/ddf_top/6_final.hash build/ddf_top/6_route.odb
-	$(top_backend_env) ROUTED_STAGE=6_route $(call openroad_run,ddf_top,6_final) flow/final.tcl
+build/ddf_top/6_final.odb: build/ddf_top/6_final.hash build/ddf_top/6_eco.odb
+	$(top_backend_env) ROUTED_STAGE=6_eco $(call openroad_run,ddf_top,6_final) flow/final.tcl
 	$(top_backend_env) $(call openroad_run,ddf_top,6_final_swap) flow/final_swap.tcl
 
 build/ddf_top/6_final.def build/ddf_top/6_final.v: build/ddf_top/6_final.odb

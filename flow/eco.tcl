@@ -7,16 +7,23 @@ set_dont_use $::env(DONT_USE_CELLS)
 source flow/routing_layers.tcl
 source flow/changed_nets.tcl
 
-# ECO ON THE ROUTED TOP
+# HOLD ECO ON THE ROUTED TOP
 # The top's route stage repairs on global routes, and its detailed routes
-# read far worse once extracted: the fourth pass's final stage read
-# -386.6 ps of setup at SS, 38.0 ps of hold at FF and 338 pins over the
-# slew limit, against -308.7 ps, -30.3 ps and 152 on the last global
-# routes. This stage repairs on the extracted wires, legalizes only the
-# cells it changed and routes the changed nets. On the fourth pass's
-# routed top those nets came out far around their guides in the north
-# channel, and the final stage read -1,913.4 ps on this stage's database,
-# so the final stage does not read it (flow/backend_top.mk).
+# read differently once extracted: on the sixth pass's routed top the
+# final stage read hold at FF of -36.8 ps, where the route stage's last
+# global route had read -30.3 ps within its 15 ps margin. Most endpoints
+# below zero there have over 600 ps of setup slack at SS (the response
+# registers behind the banks' outputs). This stage repairs hold alone on
+# the extracted wires, legalizes only the cells it adds or changes and
+# routes the changed nets; the final stage reads its database.
+# - Hold alone: in the fifth pass this stage also repaired slew, drivers
+#   and setup, and the router laid those 2,664 changed nets far around
+#   their guides in the north channel (-1,853.7 ps at SS in the final
+#   stage). A hold buffer's detour only adds to its delay.
+# - In a scratch run of this script on the sixth pass's routed top, 647
+#   hold buffers took hold at FF to +10.1 ps in the final stage's
+#   extraction, with setup at SS unchanged (-404.1 ps before the final
+#   stage's swaps, -404.2 ps before this stage).
 
 # NET NAMES
 # insert_buffer can give a buffer and its output net the same name (the
@@ -60,137 +67,12 @@ set before [cell_states]
 # The pins on each net, so that a net whose pins change on cells that stay
 # as they were (pin swaps, removed buffers, cloned drivers) is routed again.
 set pins_before [net_pin_sets]
-# Functional mode holds scan_en by case analysis, and the repair passes
-# over a constant net, so the enables of the clock-gate copies that the
-# tree stage made stayed unbuffered: 187 of the 236 pins over the slew
-# limit after the first trial's repair were their SE pins (up to 850 ps).
-# The repair runs with scan_en free, and the mode is set again after it.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-report_stage "after the slew and capacitance repair"
-
-# The repair judges a net by its own estimate of the wire, so a routed net
-# that detours keeps its miss (83 pins after the repair above, up to
-# 600 ps). Each driver of such a net takes the next drive strength of its
-# cell, for up to four rounds.
-proc limit_violators {} {
-  set file $::build_dir/logs/6_eco_violators.rpt
-  report_check_types -max_slew -max_capacitance -violators > $file
-  set handle [open $file]
-  set pins {}
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $handle
-  return [lsort -unique $pins]
-}
-proc dont_use {name} {
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-set drive_strengths {xp33 xp5 xp67 x1 x1p5 x2 x3 x4 x5 x6 x8 x10 x12 x13 x16 x24}
-proc next_drive {master_name} {
-  if {![regexp {^(.*?)(x[0-9p]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master_name -> base drive fast tail]} {
-    return NULL
-  }
-  set index [lsearch -exact $::drive_strengths $drive]
-  if {$index < 0} {
-    return NULL
-  }
-  foreach larger [lrange $::drive_strengths [expr {$index + 1}] end] {
-    foreach suffix [list $fast f ""] {
-      set name $base$larger$suffix$tail
-      set master [[ord::get_db] findMaster $name]
-      if {$master != "NULL" && [llength [get_lib_cells -quiet */$name]] > 0 && ![dont_use $name]} {
-        return $master
-      }
-    }
-  }
-  return NULL
-}
-for {set round 0} {$round < 4} {incr round} {
-  set violators [limit_violators]
-  set resized 0
-  set drivers [dict create]
-  foreach pin_name $violators {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
-    if {$net == ""} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      dict set drivers [[sta::sta_to_db_pin $driver] getInst] 1
-    }
-  }
-  dict for {inst unused} $drivers {
-    set master [next_drive [[$inst getMaster] getName]]
-    if {$master != "NULL"} {
-      $inst swapMaster $master
-      incr resized
-    }
-  }
-  puts "driver round $round: [llength $violators] pins over a limit, $resized drivers resized"
-  if {$resized == 0} {
-    break
-  }
-}
-report_stage "after the drivers of detoured nets were resized"
-
-# LEGALIZATION
-# Only new and resized cells move (flow/changed_nets.tcl).
-
-# Where the largest driver still misses, the net is split: a buffer
-# halfway between the driver and its late loads takes those loads. In a
-# scratch run this took the last 67 pins over the limit to none (26 nets).
-# insert_buffer legalizes through the detailed placer, which must have run
-# once in the session.
 legalize_changed $before
-set dbu [$block getDbUnitsPerMicron]
-set late_loads [dict create]
-foreach pin_name [limit_violators] {
-  set pin [get_pins -quiet $pin_name]
-  if {$pin == "" || [get_property $pin direction] != "input"} {
-    continue
-  }
-  dict lappend late_loads [get_full_name [get_nets -of_objects $pin]] $pin_name
-}
-set split 0
-dict for {net_name loads} $late_loads {
-  set driver NULL
-  foreach iterm [[$block findNet $net_name] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver == "NULL"} {
-    puts "WARNING: net $net_name has no driving cell to split from"
-    continue
-  }
-  lassign [pin_centre $driver] driver_x driver_y
-  set xs {}
-  set ys {}
-  foreach load $loads {
-    lassign [pin_centre [sta::sta_to_db_pin [get_pins $load]]] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0 / $dbu}]
-  set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0 / $dbu}]
-  insert_buffer -net $net_name -load_pins [get_pins $loads] -buffer_cell BUFx12f_ASAP7_75t_L \
-    -location [list $x $y] -buffer_name eco_split_$split
-  incr split
-}
-puts "nets split for slew: $split"
-report_stage "after the detoured nets were split"
-repair_timing -setup -repair_tns 100
-report_stage "after the setup repair"
-repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+# The margin covers the final stage's threshold swaps and the difference
+# between this extraction and sign-off's. Setup may fall below zero on a
+# hold-repaired path, since the final stage's swaps still follow; the
+# scratch run's setup was unchanged.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -allow_setup_violations
 report_stage "after the hold repair"
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $build_dir/logs/6_eco_electrical.rpt
 

@@ -185,6 +185,7 @@ puts "late port registers: $clock_swaps clock cells swapped"
 # the written database by flow/final_swap.tcl, because extraction has
 # already altered this session's wires.
 set swap_margin 10.0
+set setup_swapped [dict create]
 for {set pass 0} {$pass < 4} {incr pass} {
   set swapped 0
   foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 -endpoint_path_count 1 \
@@ -211,6 +212,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
       if {$faster == "NULL"} {
         continue
       }
+      dict set setup_swapped [$inst getName] $master
       $inst swapMaster $faster
       dict set swaps [$inst getName] ${stem}SL
       incr swapped
@@ -219,6 +221,44 @@ for {set pass 0} {$pass < 4} {incr pass} {
   puts [format "threshold swap, pass %d: %d cells, setup WNS at SS %.1f ps" $pass $swapped \
     [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]]
   if {$swapped == 0} {
+    break
+  }
+}
+
+# HOLD AFTER THE SWAPS
+# A swapped cell is faster on its short paths too. In a scratch run on the
+# hold ECO's database the swaps took one endpoint at FF from over +10 ps to
+# -4.0 ps. Every swapped cell on a path that misses hold at FF or TT goes
+# back to its own cell, for up to four rounds; the setup paths through it
+# lose that swap's gain, and the report below shows the result. Each
+# round's cells are collected before the next search, since a path found
+# by an earlier search is not read after a later one.
+for {set pass 0} {$pass < 4} {incr pass} {
+  set reverted {}
+  foreach scene {ff tt} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max 0] {
+      foreach point [[$path_end path] pins] {
+        if {[catch {sta::sta_to_db_pin $point} db_pin] || $db_pin == "NULL"} {
+          continue
+        }
+        set name [[$db_pin getInst] getName]
+        if {[dict exists $setup_swapped $name]} {
+          lappend reverted $name
+        }
+      }
+    }
+  }
+  set reverted [lsort -unique $reverted]
+  foreach name $reverted {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster [dict get $setup_swapped $name]]
+    dict unset setup_swapped $name
+    dict unset swaps $name
+  }
+  puts [format "hold after the swaps, round %d: %d swaps undone, hold WNS at FF %.1f ps, at TT %.1f ps" $pass \
+    [llength $reverted] [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}] \
+    [expr {[sta::worst_slack_scene [sta::find_scene tt] min] * 1e12}]]
+  if {[llength $reverted] == 0} {
     break
   }
 }
