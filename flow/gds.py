@@ -43,5 +43,9 @@ for cell in streamed.each_cell():
 if errors:
     sys.exit(1)
 
-streamed.write(gds_file)
+# Without the write time in its header, a GDS streamed again from the same
+# DEF is the same file, so sign-off's record of it still holds.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+streamed.write(gds_file, save_options)
 print(f"streamed {top} with {sum(1 for _ in streamed.each_cell()) - 1} cells to {gds_file}")
