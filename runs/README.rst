@@ -102,4 +102,11 @@ top route, kept guides       ddf_top  detailed route                            
 top final on kept guides     ddf_top  final, extracted   -376.7   -9,619.5   -61.6  0        19,000                 sixth_pass.rst
 top routed, seven passes     ddf_top  GDS                -156.6   -23,218.2  -36.8  0        6,542                  sixth_pass.rst
 top sign-off, sixth pass     ddf_top  signoff OPEN       -155.7              -33.3  0        6,542    6052.7        sixth_pass.rst
+top ECO, hold alone          ddf_top  detailed route     -404.2   -111,164.1 +10.1  0        6,968                  seventh_pass.rst
+top final, hold ECO          ddf_top  GDS                -155.6   -22,831.0  +0.3   0        6,968                  seventh_pass.rst
+top ECO, hold and SE slew    ddf_top  detailed route     -404.2   -111,142.3 +10.1  0        7,181                  seventh_pass.rst
+top routed, seventh pass     ddf_top  GDS                -156.0   -23,386.1  0.0    0        7,181                  seventh_pass.rst
+bank sign-off, seventh pass  ddf_bank signoff PASS       +5.9     0          +17.0  0        0        564.1         seventh_pass.rst
+sig sign-off, seventh pass   ddf_sig  signoff PASS       +5.4     0          +6.4   0        0        2471.9        seventh_pass.rst
+top sign-off, seventh pass   ddf_top  signoff OPEN       -156.0              +0.05  0        7,181    6105.0        seventh_pass.rst
 ============================ ======== ================== ======== ========== ====== ======== ======== ============= ===============================

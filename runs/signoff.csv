@@ -41,16 +41,16 @@ ddf_top,bench_occupancy_pct,89.5
 ddf_top,bench_packets_per_kcycle,500.1
 ddf_top,bench_steady_from_ns,10343.8
 ddf_top,bench_steady_to_ns,17069.6
-ddf_top,cell_area_um2,6052.67
+ddf_top,cell_area_um2,6105.04
 ddf_top,core_area_um2,36380.5
 ddf_top,die_area_um2,37451.7
 ddf_top,excepted_endpoints,12
 ddf_top,exceptions,10
-ddf_top,hold_slack_ns,-0.0334
+ddf_top,hold_slack_ns,4.9e-05
 ddf_top,max_delays_ns,0.84
 ddf_top,period_ns,0.84
-ddf_top,power_mw,135.493
-ddf_top,setup_slack_ns,-0.15565
+ddf_top,power_mw,135.735
+ddf_top,setup_slack_ns,-0.15603
 ddf_top,synth_cells,23209
 ddf_top,timed_endpoints,29262
-ddf_top,wire_length_um,417613
+ddf_top,wire_length_um,420468

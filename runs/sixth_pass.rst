@@ -110,7 +110,7 @@ The ECO stage (``make eco``, not on the way to the final database) now takes the
 A hold ECO on the routed top (scratch)
 --------------------------------------
 
-After the records above were committed, a scratch run (``e6``, 10 and 12 threads, not on the make path) tried the ECO stage's script on this pass's routed database with its repair cut down to hold alone: ``repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -allow_setup_violations`` on the extracted wires, with no slew, driver or setup repair (a copy of ``flow/eco.tcl``; the copy is not in the repository). It found 397 endpoints under the 10 ps margin at FF and inserted 647 hold buffers, which took hold at FF from -33.4 to +10.1 ps with setup unchanged (-404.2 ps at SS before swaps). The 1,291 changed nets were routed again with every other net's guides kept: 8,539, 7,186 and 6,968 violations after the router's three passes (6,542 before), in 18 minutes. The final stage on that database read:
+After the records above were committed, a scratch run (``e6``, 10 and 12 threads, not on the make path) tried the ECO stage's script on this pass's routed database with its repair cut down to hold alone: ``repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -allow_setup_violations`` on the extracted wires, with no slew, driver or setup repair (a copy of ``flow/eco.tcl``; the copy is not in the repository). It found 397 endpoints under the 10 ps margin at FF and inserted 647 hold buffers, which took hold at FF from -33.4 to +10.1 ps with setup unchanged (-404.2 ps at SS before swaps). The 1,291 changed nets were routed again with every other net's guides kept: 8,442, 7,186 and 6,968 violations after the router's three passes (6,542 before), in 18 minutes (the first figure read 8,539 here until the seventh pass, taken from a progress line of the router's first pass instead of its end). The final stage on that database read:
 
 ========================== ====================== =======================
 figure                     hold ECO (scratch)     this pass's final stage
