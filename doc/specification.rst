@@ -643,3 +643,12 @@ The self-checking testbench is written from this note and from Interface. Its ru
   after each reset ends.
 - RTL assertions check that every probe read reaches its write-back in at most 10 cycles, and that no beat
   is accepted while logic behind the port is in reset.
+
+RTL freeze
+----------
+
+The RTL of revision A is frozen at commit 7ea2ece, the last commit that changed a file under ``rtl/``.
+From the freeze on, a change to the RTL needs a reason from a report of the physical flow or of a
+sign-off run, from a design review or from a failing test, and its commit message names that reason.
+The freeze does not mean that the block is signed off: the top level's open sign-off items are listed
+with their figures in the project's pending list.

@@ -4,13 +4,13 @@ Banksia-DDF is the duplicate-packet filter of one 400G pipe of a 3.2 Tb/s visibi
 
 ![Routed bank partition](runs/ddf_bank_route.png)
 
-The picture is the routed bank partition (four table macros along the north edge, the forwarding and compare logic in the two pin channels and the band below them), drawn from its GDS of the second pass (`runs/second_pass.rst`; the third and fourth passes rebuilt it byte for byte). The routed signature partition of the third pass (`runs/third_pass.rst`) is in `runs/ddf_sig_route.png`, the placed top in `runs/ddf_top_place.png`, and the top's routed database of the sixth pass (`runs/sixth_pass.rst`; seven detailed-route passes, 6,542 violations left) in `runs/ddf_top_route.png`, where the channels' cell outlines hide their wiring at that scale.
+The picture is the routed bank partition (four table macros along the north edge, the forwarding and compare logic in the two pin channels and the band below them), drawn from its GDS of the second pass (`runs/second_pass.rst`; the third and fourth passes rebuilt it byte for byte). The routed signature partition of the third pass (`runs/third_pass.rst`) is in `runs/ddf_sig_route.png`, the placed top in `runs/ddf_top_place.png`, and the top's final database of the seventh pass (`runs/seventh_pass.rst`; seven detailed-route passes and the ECO stage, 7,181 violations left) in `runs/ddf_top_route.png`, where the channels' cell outlines hide their wiring at that scale.
 
 ## Targets and results
 
-Every level was synthesized from the RTL of 7ea2ece (the assertion guard). In the third pass (`runs/third_pass.rst`, flow of 5c3bfa7) the signature partition was rebuilt from its clock tree, with its profile macros clocked from the tree's root through a feed buffer, and signed off (SIGNOFF PASS, recorded in `runs/signoff.csv` at 9d56922). The bank was run again through make after each flow change and came out byte-identical to its second pass, signed off at 433240b. The top was rebuilt from its floorplan on the doubled M7 grid in the project's own build, with the bank's second-pass views and the signature partition's first-pass views through detailed routing, and its final stage by hand on the signature partition's new views; its full sign-off run is recorded at e1ce976. In the fourth pass (`runs/fourth_pass.rst`, flow of 3a23a5d) the top was rebuilt under make from its clock tree on both partitions' current views, with its tree balanced on a global route of its own and a repair on the route stage's fresh routes; its full sign-off run is recorded at 00937b8. The bank and the signature partition were rebuilt byte for byte and signed off again on their re-streamed GDS with the same figures, also recorded at 00937b8. In the fifth pass (`runs/fifth_pass.rst`) an ECO stage on the top's routed database was written and run (55b9728, `make eco`): its repair on the extracted wires reached -10.7 ps of setup at SS, +10.1 ps of hold at FF and no pin over the slew limit, but the router laid the changed nets out far around their guides in the north channel, and the final stage read -1,853.7 ps on its database. The stage was taken off the way to the final database; the three levels' final databases were rebuilt from their route stages under make with the same figures, both partitions were signed off again on their re-streamed GDS with the same figures, and the top's full sign-off run was repeated on its rebuilt GDS with `--record` (SIGNOFF OPEN, 24 passed, every miss listed in `signoff/pending`; `runs/signoff.csv` unchanged). In the sixth pass (`runs/sixth_pass.rst`, flow of 4e0eb3d) the top's route stage was run again under make with seven detailed-route passes instead of three: the router left 6,542 violations instead of 16,244, and the top's full sign-off run on the new GDS, recorded with `--record` at ce8d3fc, read 2,389 router shorts (4,175), 124 LVS shorts (439) and the same timing within a few picoseconds. A trial that kept the first global route's guides for the nets that the last repair left alone was not taken into the flow. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
+Every level was synthesized from the RTL of 7ea2ece (the assertion guard). In the third pass (`runs/third_pass.rst`, flow of 5c3bfa7) the signature partition was rebuilt from its clock tree, with its profile macros clocked from the tree's root through a feed buffer, and signed off (SIGNOFF PASS, recorded in `runs/signoff.csv` at 9d56922). The bank was run again through make after each flow change and came out byte-identical to its second pass, signed off at 433240b. The top was rebuilt from its floorplan on the doubled M7 grid in the project's own build, with the bank's second-pass views and the signature partition's first-pass views through detailed routing, and its final stage by hand on the signature partition's new views; its full sign-off run is recorded at e1ce976. In the fourth pass (`runs/fourth_pass.rst`, flow of 3a23a5d) the top was rebuilt under make from its clock tree on both partitions' current views, with its tree balanced on a global route of its own and a repair on the route stage's fresh routes; its full sign-off run is recorded at 00937b8. The bank and the signature partition were rebuilt byte for byte and signed off again on their re-streamed GDS with the same figures, also recorded at 00937b8. In the fifth pass (`runs/fifth_pass.rst`) an ECO stage on the top's routed database was written and run (55b9728, `make eco`): its repair on the extracted wires reached -10.7 ps of setup at SS, +10.1 ps of hold at FF and no pin over the slew limit, but the router laid the changed nets out far around their guides in the north channel, and the final stage read -1,853.7 ps on its database. The stage was taken off the way to the final database; the three levels' final databases were rebuilt from their route stages under make with the same figures, both partitions were signed off again on their re-streamed GDS with the same figures, and the top's full sign-off run was repeated on its rebuilt GDS with `--record` (SIGNOFF OPEN, 24 passed, every miss listed in `signoff/pending`; `runs/signoff.csv` unchanged). In the sixth pass (`runs/sixth_pass.rst`, flow of 4e0eb3d) the top's route stage was run again under make with seven detailed-route passes instead of three: the router left 6,542 violations instead of 16,244, and the top's full sign-off run on the new GDS, recorded with `--record` at ce8d3fc, read 2,389 router shorts (4,175), 124 LVS shorts (439) and the same timing within a few picoseconds. A trial that kept the first global route's guides for the nets that the last repair left alone was not taken into the flow. In the seventh pass (`runs/seventh_pass.rst`, flow of 0019211) the top's ECO stage was put on the way to the final database, cut down to a hold repair and a slew repair of the nets to the clock gates' SE pins on the extracted routes, and the final stage now undoes threshold swaps that take hold below zero; the GDS of every level is streamed without write times. Both partitions were signed off again in full on their re-streamed GDS (SIGNOFF PASS, same figures), and the top's full sign-off run, recorded with `--record` at 06ee275, passes hold at every corner (+0.05 ps at FF) and reads 225 slew pins (340 before), with setup at SS as before and more router leftovers (7,181 against 6,542). A clean build (`make signoff` in a fresh clone) was started and had not ended at landing. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
 
-Bank partition (`ddf_bank`), full sign-off run of the second pass (repeated in the third, fourth and fifth passes with the same figures): SIGNOFF PASS, 27 checks passed.
+Bank partition (`ddf_bank`), full sign-off run of the second pass (repeated in the third, fourth, fifth and seventh passes with the same figures): SIGNOFF PASS, 27 checks passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -25,7 +25,7 @@ Bank partition (`ddf_bank`), full sign-off run of the second pass (repeated in t
 | utilization | 52% | 48.5% placed (the floorplan check allows 46 to 54% before the clock tree); 56.1% on the final database, in `signoff/pending` | placement, target check |
 | cells | none stated | 2,462 synthesized, 2,809 placed | sign-off run, placement |
 
-Signature partition (`ddf_sig`), full sign-off run of the third pass (flow of 5c3bfa7, recorded at 9d56922; repeated in the fourth and fifth passes with the same figures): SIGNOFF PASS, 27 checks passed.
+Signature partition (`ddf_sig`), full sign-off run of the third pass (flow of 5c3bfa7, recorded at 9d56922; repeated in the fourth, fifth and seventh passes with the same figures): SIGNOFF PASS, 27 checks passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,45 +40,48 @@ Signature partition (`ddf_sig`), full sign-off run of the third pass (flow of 5c
 | utilization | 46% | 42.6% placed; 45.3% on the final database | placement, target check |
 | cells | none stated | 13,001 synthesized, 12,572 at sign-off (buffers and ties aside) | sign-off run |
 
-Top (`ddf_top`), full sign-off run of the sixth pass (flow of 4e0eb3d: the fourth pass's tree, placement and global routes, and a route stage with seven detailed-route passes, run under make; recorded in `runs/signoff.csv` at ce8d3fc): SIGNOFF OPEN, 24 passed; routing, DRC, LVS, slack and electrical open, every miss listed in `signoff/pending`. Both partitions' runs passed, so levels passed. The fourth pass's column is its own run (flow of 3a23a5d, recorded at 00937b8, repeated in the fifth pass with the same figures).
+Top (`ddf_top`), full sign-off run of the seventh pass (flow of 0019211: the sixth pass's routed database, then the ECO stage and the final stage, run under make; recorded in `runs/signoff.csv` at 06ee275): SIGNOFF OPEN, 24 passed; routing, DRC, LVS, slack and electrical open, every miss listed in `signoff/pending`. Both partitions' runs of the seventh pass passed, so levels passed. The sixth pass's column is its own run (flow of 4e0eb3d, recorded at ce8d3fc).
 
-| target | limit | sixth pass | fourth pass | run |
+| target | limit | seventh pass | sixth pass | run |
 |---|---|---|---|---|
-| setup at SS / TT / FF, func | 0 ps | -155.7 / +23.6 / +108.6 ps (509 of 14,588 endpoints at SS; a stash clock gate's enable) | -153.1 / +24.9 / +119.8 ps (508) | sign-off runs |
-| hold at SS / TT / FF | 0 ps | -29.6 / -33.4 / -33.3 ps (21 endpoints at FF; the report's worst: a scan hop, engine registers, `req_index[30]`, `req_entry[176]`) | -31.1 / -34.9 / -34.8 ps (20 at FF) | sign-off runs |
+| setup at SS / TT / FF, func | 0 ps | -156.0 / +21.4 / +108.0 ps (507 of 14,588 endpoints at SS; a stash clock-gate copy's enable, whose clock pin is reached 157 ps before the launching register's) | -155.7 / +23.6 / +108.6 ps (509) | sign-off runs |
+| hold at SS / TT / FF | 0 ps | +11.6 / +8.0 / +0.05 ps (func and shift) | -29.6 / -33.4 / -33.3 ps (21 endpoints at FF) | sign-off runs |
 | output hold | 0 ps | passed | passed | sign-off runs |
-| slew, capacitance | Liberty limits | 340 pins over 320 ps at SS (worst 1,653 ps behind `req_entry[77]`), 2 drivers over | 321 pins (worst 1,615 ps), 2 drivers | sign-off runs |
+| slew, capacitance | Liberty limits | 225 pins over 320 ps at SS, 167 at TT, 165 at FF (worst 1,664 ps behind `req_entry[77]`); 2 drivers over (`req_entry[77]` 87.9 fF, `response_live[15]` 50.2 fF) | 340 pins at SS (worst 1,653 ps); 2 drivers | sign-off runs |
 | port buffers | every port buffered | passed | passed | sign-off runs |
-| port skew; clock-pin slew at TT | 42 ps; 60 ps | 28.2 ps at SS; 41.0 ps | 28.7 ps; 40.8 ps | sign-off runs |
+| port skew; clock-pin slew at TT | 42 ps; 60 ps | 28.4 ps at SS; 40.3 ps | 28.2 ps; 41.0 ps | sign-off runs |
 | static IR drop | 2.0% for the top | 1.57% VDD, 1.58% VSS, worst at bank 3 and bank 2 | 1.57%, 1.58% | sign-off runs |
-| power | none stated | 135.5 mW (113.2 mW in the macros) | 135.4 mW | sign-off runs |
-| routing, LVS | clean | 35 of 39 router items fail (2,389 shorts); 124 LVS shorts | 30 of 34 (4,175 shorts); 439 | sign-off runs |
-| DRC | clean | 16 of 19 rule items fail (218 M4.AUX.3, 196 M4.S.2, 152 M4.S.1 among them) | 16 of 19 (912, 562, 674) | sign-off runs |
+| power | none stated | 135.7 mW (113.2 mW in the macros) | 135.5 mW | sign-off runs |
+| routing, LVS | clean | 35 of 39 router items fail (2,646 shorts); 204 LVS shorts | 35 of 39 (2,389 shorts); 124 | sign-off runs |
+| DRC | clean | 17 of 20 rule items fail (240 M4.AUX.3, 230 M4.S.2, 184 M4.S.1 among them; V7.M7.EN.1 new, 118) | 16 of 19 (218, 196, 152) | sign-off runs |
 | crossings, levels | clean; every level signed off | passed; passed | passed; passed | sign-off runs |
-| detailed-route violations at the end of the route stage | 0 | 6,542 after seven passes | 16,244 after three | flow logs |
-| bench, gate-level simulation, equivalence, coverage, mutants | every run passes | passed | passed (mutants 27 of 30, 18 of 20) | sign-off runs |
+| detailed-route violations at the end of the flow | 0 | 7,181 (route stage 6,542, ECO stage's three passes) | 6,542 after seven passes | flow logs |
+| bench, gate-level simulation, equivalence, coverage, mutants | every run passes | passed (mutants 27 of 30, 18 of 20) | passed | sign-off runs |
+| cell area; cells placed | none stated | 6,105.0 um2; 38,878 | 6,052.7 um2 | sign-off runs |
 
 Whole design:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 840 ps | bank +5.9 ps and signature +5.4 ps signed off (433240b, 9d56922; again at 00937b8); top, sixth pass (the fourth pass's tree and global routes): -111.7 ps after its tree on the tree's global routes, -15.0 ps on its global routes after repair, -301.3 ps on the route stage's fresh routes, -51.3 ps after the last repair on them and -308.7 ps on the global route after it, -405.1 ps extracted after seven router passes, -155.7 ps at sign-off after 3,908 threshold swaps (hold -33.4 ps) | sign-off runs, flow logs of the fourth and sixth passes |
-| flat timing, whole hierarchy | 0 ps | setup -313.2 / -112.5 / +19.1 ps, hold -29.6 / -33.4 / -33.3 ps at SS / TT / FF on the sixth pass's GDS set (top of the sixth pass, partitions of the fifth); banks' inner hold flat equals their own runs; the signature partition reads -17.0 ps at FF flat (a header port path into it) against +6.4 ps alone | `make flat-timing`, `runs/sixth_pass.rst` |
-| scan shift through every chain | every chain shifts | nine chains (3,393 to 8 flops) passed in 3,649 cycles on the sixth pass's routed netlists (and on the third and fourth passes') | `scripts/scan_shift.py` with the command of `make scan-shift-final`, run by hand (`runs/sixth_pass.rst`) |
+| core clock at SS | 840 ps | bank +5.9 ps and signature +5.4 ps signed off (433240b, 9d56922; again at 00937b8); top, sixth pass (the fourth pass's tree and global routes): -111.7 ps after its tree on the tree's global routes, -15.0 ps on its global routes after repair, -301.3 ps on the route stage's fresh routes, -51.3 ps after the last repair on them and -308.7 ps on the global route after it, -405.1 ps extracted after seven router passes, -155.7 ps at sign-off after 3,908 threshold swaps (hold -33.4 ps); seventh pass, after the ECO stage on that routed database: -416.5 ps extracted, -156.0 ps at sign-off after 3,887 swaps (hold +0.05 ps) | sign-off runs, flow logs of the fourth, sixth and seventh passes |
+| flat timing, whole hierarchy | 0 ps | setup -332.0 / -137.4 / +8.4 ps, hold +11.6 / +2.1 / -5.5 ps at SS / TT / FF on the seventh pass's GDS set; the worst setup path runs from `age_snapshot_limit[1]` into the banks' `t1_limit[1]`; banks' inner hold flat equals their own runs; the signature partition reads -5.5 ps at FF flat (a header port path into it) against +6.4 ps alone (sixth pass: setup -313.2 / -112.5 / +19.1, hold -29.6 / -33.4 / -33.3 ps) | `make flat-timing`, `runs/seventh_pass.rst` |
+| scan shift through every chain | every chain shifts | nine chains (3,393 to 8 flops) passed in 3,649 cycles on the seventh pass's routed netlists (and on the third, fourth and sixth passes') | `make scan-shift-final` (`runs/seventh_pass.rst`) |
 | throughput | at least 500 packets per 1,000 cycles | 500.1 | bench `+test=workload` at 89.5% occupancy |
 | lost inserts at 90% occupancy | none stated | 3.9 per million in four long RTL runs; 0 in the bench's workload; model 0 (revision A), about 16 (revision B) | `doc/model.rst`, Lost inserts in the RTL against the model |
 | line and branch coverage | 90% | top 99.6% and 99.5%, both partitions 100%, no exclusions | `signoff run --only coverage` at each level, in the CI run of a0d60b0 |
 | mutants | 26 of 30 and 14 of 20 | top 27 and 18, signature 29 and 19, bank 29 and 14 | `signoff run --only mutants` in the CI run of a0d60b0 |
-| top channels | at most 12 um | widest 11.61 um on the sixth pass's final top; 10.8 um west and south, 8.6 um north of the banks, 11.3 um above the signature partition | target check of the sixth pass; top floorplan of 8fcb5c8 |
-| SLVT share | at most 25% of cells | 3.2% bank, 2.1% signature (fourth pass's final databases), 14.9% top (sixth pass's) | target check of the sixth pass |
-| spares | 2.5% of cell area, within 20 um | 2.41% bank, 2.68% signature, 2.13% top on the final databases (reach 12.8, 8.2 and 10.0 um); bank and top under (in `signoff/pending`) | target check of the sixth pass |
-| static IR drop | 2.5% (2.0% top, 0.5% per partition) | top 1.58% (sixth pass, doubled M7 straps) and bank 0.40%: 1.98% summed over the levels; signature 0.28% | sign-off runs, target check of the sixth pass |
+| top channels | at most 12 um | widest 11.61 um on the seventh pass's final top; 10.8 um west and south, 8.6 um north of the banks, 11.3 um above the signature partition | target check of the seventh pass; top floorplan of 8fcb5c8 |
+| SLVT share | at most 25% of cells | 3.2% bank, 2.1% signature, 14.5% top (seventh pass's final databases) | target check of the seventh pass |
+| spares | 2.5% of cell area, within 20 um | 2.41% bank, 2.68% signature, 2.11% top on the final databases (reach 12.8, 8.2 and 10.0 um); bank and top under (in `signoff/pending`) | target check of the seventh pass |
+| static IR drop | 2.5% (2.0% top, 0.5% per partition) | top 1.58% (seventh pass, doubled M7 straps) and bank 0.40%: 1.98% summed over the levels; signature 0.28% | sign-off runs, target check of the seventh pass |
 | cells (synthesized) | planned 116,000 | 46,058: `ddf_sig` 13,001, `ddf_bank` 2,462 each, top 23,209 | synthesis |
 | slots per bucket | 3 to 5 | 4 (18 SRAMs) | `runs/synthesis_first.rst` |
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. Both partitions are signed off: the bank on its second-pass layout (433240b) and the signature partition on its third-pass layout (9d56922), each rebuilt byte for byte and signed off again with the same figures in the fourth pass (00937b8) and in the fifth. The top was rebuilt from its clock tree in the fourth pass and from its route stage in the sixth (seven detailed-route passes); its sign-off run of the sixth pass stays open on setup at SS (-155.7 ps; TT and FF pass), hold (-33.4 ps, 21 endpoints at FF), slew and the router's leftovers (6,542 violations after seven passes, against 16,244 after three); its output hold, IR drop (1.58%), port skew (28.2 ps), clock-pin slew, port buffers, crossings and levels pass. The partitions' route, final, GDS and view stages were marked current with `make -t` after the sixth pass's change to the route stage's script, which runs the same commands for them (`runs/sixth_pass.rst`).
+The design is not signed off. The RTL is frozen at 7ea2ece (declared in the specification, "RTL freeze"): a later RTL change needs a reason from a report, a review or a failing test. Both partitions are signed off: the bank on its second-pass layout (433240b) and the signature partition on its third-pass layout (9d56922), each rebuilt byte for byte and signed off again with the same figures in the fourth, fifth and seventh passes. The top was rebuilt from its clock tree in the fourth pass, from its route stage in the sixth (seven detailed-route passes) and from its ECO stage in the seventh; its sign-off run of the seventh pass stays open on setup at SS (-156.0 ps; TT and FF pass), slew (225 pins at SS), two capacitance drivers and the router's leftovers (7,181 violations, 2,646 shorts, 204 LVS shorts, 17 DRC rule items); its hold (+0.05 ps at FF), output hold, IR drop (1.58%), port skew (28.4 ps), clock-pin slew, port buffers, crossings and levels pass. A `make signoff` from a fresh clone was started in this pass and had not ended at landing (`runs/seventh_pass.rst`, A clean build).
+
+RTL changes from the first full pass's reports: none was made before the freeze. The reports read were these. The worst setup path at sign-off ends on a stash clock-gate copy's enable whose clock pin is reached 157 ps before the launching register's, a matter of the clock tree rather than of the path's ten cells. The flat worst path at SS and TT is a configuration register (`age_snapshot_limit[1]`) driven to all four banks by one inverter over 88.9 fF, a wire and buffering matter of the top. Hold now passes at the top after the ECO stage's hold buffers. The router's leftovers sit at the central crossing and north-east of the signature partition; whether the RTL's structure (one decision driving the issue registers of all four banks) should change for that congestion was not tried, and a change for it would now need that report as its reason.
 
 Closed:
 - RTL of every unit at full size, lint clean. The stash has a second write port, so a new stash entry no longer cancels a kick write. This took the lost inserts at 90% from 686 to 3.9 per million (`doc/model.rst`), and its design review is rows T1 to T3 of `doc/design_review.rst`. The RTL assertions start only once a reset has acted, so gate-level runs from random or all-ones starts pass.
@@ -89,23 +92,23 @@ Closed:
 - The signature partition: its profile macros are clocked from the tree's root through a feed buffer, which took hold on the route stage's fresh routes from -24.7 to +9.0 ps and the last repair from 1,052 to 332 buffers. It routed clean in 14 passes (49 minutes) and is signed off (SIGNOFF PASS, 27 checks, `runs/signoff.csv` at 9d56922): setup +5.4 ps at SS, hold +6.4 ps at FF, drop 0.28%.
 - Every input is buffered at its pin in placement, and every scan input by the stitch. The route stage repairs slew, capacitance, setup and hold on its fresh global routes, in a second round where the first leaves a miss; the final stage swaps the late port registers' clock cells before its setup swaps.
 - The top's grid with doubled M7 straps: sign-off drop 1.57% VDD and 1.58% VSS against the top's 2.0%, and 1.98% summed with the bank's own against 2.5% (target check).
-- Top port skew: 28.2 ps at SS against 42 ps in the sixth pass's run (28.7 ps in the fourth), and output hold passes there.
+- Top port skew: 28.4 ps at SS against 42 ps in the seventh pass's run (28.2 ps in the sixth), and output hold passes there.
+- Top hold: the ECO stage repairs hold on the extracted routes of the routed top (649 buffers in the seventh pass), and the final stage undoes threshold swaps that take hold below zero. Hold passes at every corner and mode in the seventh pass's run (+11.6 / +8.0 / +0.05 ps at SS / TT / FF), where the sixth pass's read -33.4 ps.
+- Each level's OpenROAD runs take a thread count of their own (bank 4, signature partition 6, top 10), and GDS are streamed without write times. In a fresh clone, `make signoff` repeated both partitions' final DEF, netlists, views and GDS byte for byte, and the top's synthesized netlist, floorplan database and placement DEF.
 - The top's tree is balanced on a global route of its own: the free registers' branch is delayed at its head until it meets the gated registers' mean (519.2 and 524.5 ps at SS, where the third pass's tree script left them 146 ps apart on global routes of the same placement, in a scratch run). Hold at sign-off went from -116.5 to -34.9 ps and setup at SS from -338.6 to -153.1 ps in the fourth pass (third pass's run against the fourth's).
 - The top's route stage repairs on its fresh global routes and routes every net afresh again, without the incremental router that had stopped with GRT-0228. Its detailed route runs seven passes (6,542 violations left, against 16,244 after three; `runs/sixth_pass.rst`).
-- The scan shift simulation through all nine chains passed on the third and fourth passes' routed netlists.
+- The scan shift simulation through all nine chains passed on the third, fourth, sixth and seventh passes' routed netlists.
 - Physical flow through GDS at every level. Every stage reruns when the content of its inputs changes. `make signoff`, `make handoff` and `make flat-timing` are written (`flow/signoff.mk`), with failing cases for their checks in CI.
 - Four-state reset check and the revision B kept-net check, in CI.
 
 Open. Misses of a sign-off run stand in `signoff/pending` with their figures (the project's own checks list theirs under keys without a colon). Neither partition has a sign-off miss left.
-- Top, fourth pass (`runs/fourth_pass.rst`): rebuilt under make from its clock tree on both partitions' current views, so its stamps agree with the build again.
-- Top ECO stage, fifth pass (`runs/fifth_pass.rst`, `make eco`, not on the way to the final database). On the fourth pass's routed top it repaired on the extracted wires to -10.7 ps of setup at SS, +10.1 ps of hold at FF and no pin over the slew limit (from -386.2 ps, -34.9 ps and 338 pins), with 1,230 cells new, resized or moved. The 2,664 nets that it routed again came out far around their guides in the north channel (`net4638`: 717.1 um for 99 um of half-perimeter), and the final stage read -1,853.7 ps of setup on its database, with 14,641 router violations (16,244 in the route stage). The ECO needs room for its nets in the channels, or fewer changes there; its other findings stand: 187 of the flow's 236 slew misses after its first repair were the clock-gate copies' SE pins on `scan_en`, which functional mode holds by case analysis and the repair passes over (the tree stage makes those copies, so the fix belongs there); 67 pins stayed over the limit with their drivers taken up to the largest drive strength of their cell (BUFx24 among them, on nets of 100 to 160 um of half-perimeter), and a buffer halfway along their 26 nets cleared them; and extraction alters the wires of the database it runs in.
-- The top's router leftovers: 6,542 after the sixth pass's seven passes, of which 2,940 lie at the crossing of the central channels and 2,486 north-east of the signature partition, where the north channel meets the channel beside bank 0 (fourth pass, three passes: 4,625 and 3,498 of 16,244). The last pass removed 399. Both places are filled wall to wall on M2 to M6, while M7 carried 0.9% of the top's wire in the fourth pass's route; the top's global route holds nothing back on any layer, so it reads no overflow there.
-- Top timing: after the tree -111.7 ps of setup and -27.5 ps of hold at FF on the tree's global routes; on the global-route stage's routes after repair -15.0 and -39.2 ps; on the route stage's fresh routes -301.3 and -56.5 ps, after the last repair on them -51.3 and -37.8 ps, and on the global route after that -308.7 and -30.3 ps; at sign-off -153.1 ps (SS) and -34.9 ps in the fourth pass, -155.7 ps and -33.4 ps in the sixth (seven router passes). A sixth-pass trial that kept the first route's guides for the nets that the repair left alone read -376.7 ps at SS after the final stage's swaps and left 19,000 router violations, so it was not taken. The tree's trunk nets are detoured on every global route (the partition clock net 348.3 um for 138.0 um of half-perimeter), so the clock's mean arrival moved 58 ps between the route stage's two routes, and a repair made on one route is partly lost on the next. The worst setup path ends on a stash clock gate's enable, and the worst slew pins sit behind `req_entry[77]`, whose output drives 86.3 fF on a net laid out by the last global route after the repair.
-- Top hold: 21 endpoints at FF (-33.3 ps) in the sixth pass's run; its report lists the scan hop into the verdict FIFO, two engine registers, `req_index[30]` and `req_entry[176]`. The flow's own extraction of the same database also reads the top's response registers behind the banks' outputs as failing (-31.1 to -13.8 ps, where sign-off times the banks by their views), most of them with over 600 ps of setup slack, so hold buffers fit there; they were within the route stage's 15 ps margin on its global routes, and the detailed routes differ. In the sixth pass's kept-guides trial the last repair stopped within margin (RSZ-0064) on engine registers with 33 to 88 ps of setup slack. A scratch hold ECO on the sixth pass's routed database (647 hold buffers on the extracted wires, the changed nets routed again) read +10.1 ps of hold at FF before the final stage's swaps and -4.0 ps after them (one endpoint), with setup unchanged; it is not in the flow and was not signed off (`runs/sixth_pass.rst`).
-- Target check (sixth pass): the bank's final utilization is 56.1% against 52% +-2 (48.5% at placement), and the spares take 2.41% (bank) and 2.13% (top) of the cell area against 2.5 to 3.5%.
-- Flat timing of the whole hierarchy on the sixth pass's GDS set: setup -313.2 / -112.5 / +19.1 ps and hold -29.6 / -33.4 / -33.3 ps at SS / TT / FF. Setup at SS reads 158 ps worse than the top's own run, on the path from `req_entry[77]` into bank 1's write-data register, which the top's run times by the bank's view; at TT the worst flat path runs from the top's `age_snapshot_limit[1]` into the banks' `t1_limit[1]` (-112.5 ps, where the top's run passes). The signature partition's worst flat hold at FF (-17.0 ps) is a header port path (`hdr_data[118]` into `u_sig/beat0[118]`), against +6.4 ps in its own run; none of these was read further.
-- Not run: `make signoff` from a clean checkout. In the fourth pass the top took 70 minutes for its tree stage (its repairs now read global routes), 25 for its global-route stage and 5 for its final stage on 10 threads; its route stage took 71 minutes with three router passes and 2 hours 32 minutes with seven in the sixth pass; the three levels' sign-off runs take about 85 minutes. A clean run is expected to take eight to nine hours, and it was not started.
-- RTL freeze is not declared. In the fourth pass the top's worst setup path at sign-off runs from the decision into a stash clock gate's enable (before the final stage's threshold swaps it ran from `response_live` into the engine's victim registers), and its worst slew sits on the issue registers' (`req_entry`) long channel nets; whether the RTL's structure (one decision driving the issue registers of all four banks) should change for the channels' congestion is not settled.
+- Top ECO stage (`flow/eco.tcl`), on the way to the final database since the seventh pass, repairs only hold and the slew of the nets to the clock gates' SE pins. The fifth pass's version, which also repaired slew on every net, resized drivers and repaired setup, reached -10.7 ps of setup at SS on its estimates, but its 2,664 changed nets came out far around their guides in the north channel and the final stage read -1,853.7 ps (`runs/fifth_pass.rst`). The seventh pass's SE-net repair took the sign-off slew misses from 340 to 225, but its rerouted nets added 213 router violations; the rest of the slew misses are data nets laid out around the full channels, whose drivers a repair on estimated wires judges as met (the fifth pass cleared 67 such pins with a buffer halfway along their 26 nets).
+- The top's router leftovers: 7,181 after the route stage's seven passes and the ECO stage's three (seventh pass), of which 3,121 lie at the crossing of the central channels and 2,531 north-east of the signature partition, where the north channel meets the channel beside bank 0 (sixth pass, before the ECO stage: 2,942 and 2,486 of 6,542). Both places are filled wall to wall on M2 to M6, while M7 carried 1.1% of the top's wire in the seventh pass's run; the top's global route holds nothing back on any layer, so it reads no overflow there. The seventh pass's DRC run lists a rule item that the sixth pass's did not, V7.M7.EN.1 (118 markers at y 123.86 um, x 90 to 95 um); it was not read further.
+- Top timing: after the tree -111.7 ps of setup and -27.5 ps of hold at FF on the tree's global routes; on the global-route stage's routes after repair -15.0 and -39.2 ps; on the route stage's fresh routes -301.3 and -56.5 ps, after the last repair on them -51.3 and -37.8 ps, and on the global route after that -308.7 and -30.3 ps; at sign-off -153.1 ps (SS) and -34.9 ps in the fourth pass, -155.7 ps and -33.4 ps in the sixth (seven router passes), -156.0 ps and +0.05 ps in the seventh (ECO stage). A sixth-pass trial that kept the first route's guides for the nets that the repair left alone read -376.7 ps at SS after the final stage's swaps and left 19,000 router violations, so it was not taken. The tree's trunk nets are detoured on every global route (the partition clock net 348.3 um for 138.0 um of half-perimeter), so the clock's mean arrival moved 58 ps between the route stage's two routes, and a repair made on one route is partly lost on the next. The worst setup path ends on a stash clock-gate copy's enable, whose clock pin is reached 157 ps before the launching register's, and the worst slew pins sit behind `req_entry[77]`, whose output drives 86.3 fF on a net laid out by the last global route after the repair.
+- Top hold at FF passes by 0.05 ps in the seventh pass's run: the final stage undoes swaps only where hold falls below zero, so the swaps spend the ECO stage's 10 ps margin. Flat, hold at FF fails by 5.5 ps on the signature partition's header port paths (below).
+- Target check (seventh pass): the bank's final utilization is 56.1% against 52% +-2 (48.5% at placement), and the spares take 2.41% (bank) and 2.11% (top) of the cell area against 2.5 to 3.5%.
+- Flat timing of the whole hierarchy on the seventh pass's GDS set: setup -332.0 / -137.4 / +8.4 ps and hold +11.6 / +2.1 / -5.5 ps at SS / TT / FF. The worst setup path at SS and TT runs from the top's `age_snapshot_limit[1]` into the banks' `t1_limit[1]`: one inverter drives the value to all four banks over 88.9 fF, and the step through the bank's hold cell on that pin reads 792.0 ps at SS, while the bank's view gives the pin a setup time of -64.9 ps at TT, so the top's own run does not list the path; why the two differ by so much was not read further. The signature partition's worst flat hold at FF (-5.5 ps) is a header port path (`hdr_data[125]` into `u_sig/beat0[125]`), against +6.4 ps in its own run (-17.0 ps in the sixth pass).
+- `make signoff` from a clean checkout: started in a fresh clone in the seventh pass and not ended at landing (`runs/seventh_pass.rst`). On this machine the top's stages take about five hours on 10 threads (tree 70 minutes, global route 25, route 2 hours 32 minutes, ECO 27, final 6) after about one and a half for synthesis and the partitions, and the three levels' sign-off runs about one and a half more, so a clean run does not fit in one working session here.
 - Revision B is not started.
 - Weaknesses: the scrubber's deadline is not proved against every traffic sequence. No directed case places a scrub or kick read exactly two cycles before a probe's write. The specification does not state when a chain takes and releases its stash claim, and no assertion holds that an entry is claimed by at most one chain. A configuration slot read ends a kick chain instead of repeating its step (rare, not measured). STASH_INS is checked only by an assertion. The flow's partition insertion (mean over its scan flops) and sign-off's clock latency figure differ, and which one the top should use is not settled. OpenROAD reads its script in blocks while it runs, so a flow script changed in place during a run breaks that run. The signature partition's tree stage inserts about 800 hold buffers before routing; which endpoints need them was read only in part (309 flop data pins and 14 scan inputs below zero before the repair, in a scratch run).
 - The locked `cells` figures are twice the requirements' estimates (`size_limits` in `signoff/pending`).
