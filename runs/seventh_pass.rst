@@ -76,7 +76,7 @@ Hold passes at every corner in both modes, but only just at FF (+0.05 ps, where 
 
 The worst setup path at SS is the sixth pass's, ``u_decision.to_stash7`` into stash entry 11's clock-gate copy enable: the copy's clock pin is reached at 405.6 ps and the launching register's at 562.7 ps, so 157 ps of the clock's skew counts against the path, and the enable arrives with 238 ps of slew, which takes the gate's setup time to 92.8 ps. The data path itself, register to enable, is 726 ps through ten cells and their buffers.
 
-The DRC deck ran on 78 of the die's 390 windows, as before. Its new item, V7.M7.EN.1 (118 markers, all at y 123.86 um and x 90 to 95 um, north-east of the signature partition), was not read further, and whether the sixth pass's run drew the same windows was not checked.
+The DRC deck ran on 78 of the die's 390 windows, as before. Its new item, V7.M7.EN.1, is not the ECO's: its markers (118, all at y 123.86 um, x 90 to 95 um, inside one drawn window) sit on the power grid's V7 vias where the M7 VSS lines (32 nm wide, 1.344 um apart) end flush with the M8 VSS strap along the die's north edge (both end at y 123.880 um), so the vias there have no M7 enclosure on either pair of sides; the grid is unchanged since the sixth pass, whose run did not list the item, so its windows cannot have covered this spot; the fault is likely to stand along the whole north edge, and only the top's grid script (an M7 line end past the strap, or a via array held off the strap's edge) mends it. A scratch session on the final database listed the special wires there; nothing else was checked.
 
 The scan shift simulation (``make scan-shift-final``, 16 minutes) passed through all nine chains in 3,649 cycles on this pass's final netlists. ``make check-hooks-final`` proved the three revision B nets on the top's final netlist, and ``make check-floorplan`` passed at every level.
 
@@ -92,7 +92,7 @@ TT     -137.4 / -395.8 ps    +2.1 / 0.0 ps          banks 24.2 / 24.2, signature
 FF     +8.4 / 0.0 ps         -5.5 / -9.0 ps         banks 17.0 / 17.0, signature -5.5 / 6.4 ps
 ====== ===================== ====================== =================================================
 
-(Sixth pass: setup -313.2, -112.5 and +19.1 ps, hold -29.6, -33.4 and -33.3 ps.) The top's hold misses are gone flat too; what is left at FF is the signature partition's header port paths (``hdr_data[125]`` into ``u_sig/beat0[125]``, -5.5 ps; ``hdr_data[119]``, ``hdr_desc[5]``), against -17.0 ps in the sixth pass. The worst flat setup path at SS and at TT now runs from the top's ``age_snapshot_limit[1]`` into bank 2's ``t1_limit[1]`` (the same register into bank 0 next): the top's ``INVx4`` that drives the value to all four banks carries 88.9 fF, and the step from it through the bank's hold cell ``hold784`` reads 792.0 ps at SS (692.8 ps at TT), a figure that the report gives for the wire and the cell together. The bank's timing view gives that pin a setup time of -64.9 ps at TT, so the top's own run does not show this path among its worst; why the two differ by so much was not read further.
+(Sixth pass: setup -313.2, -112.5 and +19.1 ps, hold -29.6, -33.4 and -33.3 ps.) The top's hold misses are gone flat too; what is left at FF is the signature partition's header port paths (``hdr_data[125]`` into ``u_sig/beat0[125]``, -5.5 ps; ``hdr_data[119]``, ``hdr_desc[5]``), against -17.0 ps in the sixth pass. The worst flat setup path at SS and at TT now runs from the top's ``age_snapshot_limit[1]`` into bank 2's ``t1_limit[1]`` (the same register into bank 0 next): the top's ``INVx4`` that drives the value to all four banks carries 88.9 fF. A second flat session at SS with the input pins in the report split the step: the wire from that inverter to bank 2's hold cell ``hold784`` takes 358.3 ps and arrives with 1,071 ps of slew, and the hold cell then takes 433.8 ps. The bank's timing view gives its input pins no slew limit and a scalar setup time (-64.9 ps at TT for this pin), so the top's own run neither judges the slew at them nor lets it lengthen the path inside the bank: top nets into the partitions' pins need a slew limit of their own, in the views or in the top's constraints.
 
 A clean build
 -------------
@@ -101,7 +101,8 @@ A clean build
 
 - the synthesized netlists of all three levels, both partitions' final DEF, netlists, timing views and abstracts, and their GDS were byte-identical to the build's (``md5sum``), so the partitions' sign-off runs above hold for them;
 - the top's floorplan database and placement DEF were byte-identical to the build's, and its clock-tree stage's log was the build's line for line but for run times (its database file differs from the build's in some bytes, as the bank's route-stage database does while the bank's final DEF is identical);
-- the run was in the top's CLEAN_STAGE at landing.
+- the top's global-route stage printed the build's figures (-15.0 ps of setup at SS and -39.2 ps of hold at FF after its repair);
+- at landing the run was in the top's route stage, which took 2 hours 32 minutes in the sixth pass, so its GDS are due about three hours after landing and its sign-off steps after that.
 
 The run was left going at landing. Its results stay in the clone's build folder, and a clean build from its first stage to the end of ``make signoff`` has not yet been seen through in one session: on this machine the top's stages take about five hours and the three sign-off runs about one and a half.
 
@@ -111,3 +112,7 @@ What follows
 - SE-net repair: the rerouted SE nets add router leftovers. A tree for them built in the tree stage, where the copies are made, would route with the rest.
 - Setup: the worst path ends on a clock-gate copy's enable, whose clock pin is reached 157 ps before the launching register's; the enable paths into the stash's gate copies need either earlier launching registers or a gate clocked later.
 - The router's leftovers at the crossing and north-east of the signature partition, as in the sixth pass.
+- The top's grid: the V7 vias where the M7 VSS lines end flush with the M8 strap along the north edge break V7.M7.EN.1; the fix is in the grid script and rebuilds the top from its grid stage.
+- Slew limits on the top's nets into the partitions' pins (the views carry none), so that the flow repairs and sign-off judges nets such as ``age_snapshot_limit[1]``'s.
+- Flat hold at FF on the signature partition's header port paths (-5.5 ps), which its own run passes with +6.4 ps.
+- The clean build's sign-off steps, in the next session, from the clone's build folder.

@@ -103,11 +103,11 @@ Closed:
 
 Open. Misses of a sign-off run stand in `signoff/pending` with their figures (the project's own checks list theirs under keys without a colon). Neither partition has a sign-off miss left.
 - Top ECO stage (`flow/eco.tcl`), on the way to the final database since the seventh pass, repairs only hold and the slew of the nets to the clock gates' SE pins. The fifth pass's version, which also repaired slew on every net, resized drivers and repaired setup, reached -10.7 ps of setup at SS on its estimates, but its 2,664 changed nets came out far around their guides in the north channel and the final stage read -1,853.7 ps (`runs/fifth_pass.rst`). The seventh pass's SE-net repair took the sign-off slew misses from 340 to 225, but its rerouted nets added 213 router violations; the rest of the slew misses are data nets laid out around the full channels, whose drivers a repair on estimated wires judges as met (the fifth pass cleared 67 such pins with a buffer halfway along their 26 nets).
-- The top's router leftovers: 7,181 after the route stage's seven passes and the ECO stage's three (seventh pass), of which 3,121 lie at the crossing of the central channels and 2,531 north-east of the signature partition, where the north channel meets the channel beside bank 0 (sixth pass, before the ECO stage: 2,942 and 2,486 of 6,542). Both places are filled wall to wall on M2 to M6, while M7 carried 1.1% of the top's wire in the seventh pass's run; the top's global route holds nothing back on any layer, so it reads no overflow there. The seventh pass's DRC run lists a rule item that the sixth pass's did not, V7.M7.EN.1 (118 markers at y 123.86 um, x 90 to 95 um); it was not read further.
+- The top's router leftovers: 7,181 after the route stage's seven passes and the ECO stage's three (seventh pass), of which 3,121 lie at the crossing of the central channels and 2,531 north-east of the signature partition, where the north channel meets the channel beside bank 0 (sixth pass, before the ECO stage: 2,942 and 2,486 of 6,542). Both places are filled wall to wall on M2 to M6, while M7 carried 1.1% of the top's wire in the seventh pass's run; the top's global route holds nothing back on any layer, so it reads no overflow there. The seventh pass's DRC run lists a rule item that the sixth pass's did not, V7.M7.EN.1, from the top's power grid rather than the router: its markers (118, all at y 123.86 um, x 90 to 95 um, inside one drawn window) sit on the power grid's V7 vias where the M7 VSS lines (32 nm wide, 1.344 um apart) end flush with the M8 VSS strap along the die's north edge (both end at y 123.880 um), so the vias there have no M7 enclosure on either pair of sides; the grid is unchanged since the sixth pass, whose run did not list the item, so its windows cannot have covered this spot; the fault is likely to stand along the whole north edge, and only the top's grid script (an M7 line end past the strap, or a via array held off the strap's edge) mends it.
 - Top timing: after the tree -111.7 ps of setup and -27.5 ps of hold at FF on the tree's global routes; on the global-route stage's routes after repair -15.0 and -39.2 ps; on the route stage's fresh routes -301.3 and -56.5 ps, after the last repair on them -51.3 and -37.8 ps, and on the global route after that -308.7 and -30.3 ps; at sign-off -153.1 ps (SS) and -34.9 ps in the fourth pass, -155.7 ps and -33.4 ps in the sixth (seven router passes), -156.0 ps and +0.05 ps in the seventh (ECO stage). A sixth-pass trial that kept the first route's guides for the nets that the repair left alone read -376.7 ps at SS after the final stage's swaps and left 19,000 router violations, so it was not taken. The tree's trunk nets are detoured on every global route (the partition clock net 348.3 um for 138.0 um of half-perimeter), so the clock's mean arrival moved 58 ps between the route stage's two routes, and a repair made on one route is partly lost on the next. The worst setup path ends on a stash clock-gate copy's enable, whose clock pin is reached 157 ps before the launching register's, and the worst slew pins sit behind `req_entry[77]`, whose output drives 86.3 fF on a net laid out by the last global route after the repair.
 - Top hold at FF passes by 0.05 ps in the seventh pass's run: the final stage undoes swaps only where hold falls below zero, so the swaps spend the ECO stage's 10 ps margin. Flat, hold at FF fails by 5.5 ps on the signature partition's header port paths (below).
 - Target check (seventh pass): the bank's final utilization is 56.1% against 52% +-2 (48.5% at placement), and the spares take 2.41% (bank) and 2.11% (top) of the cell area against 2.5 to 3.5%.
-- Flat timing of the whole hierarchy on the seventh pass's GDS set: setup -332.0 / -137.4 / +8.4 ps and hold +11.6 / +2.1 / -5.5 ps at SS / TT / FF. The worst setup path at SS and TT runs from the top's `age_snapshot_limit[1]` into the banks' `t1_limit[1]`: one inverter drives the value to all four banks over 88.9 fF, and the step through the bank's hold cell on that pin reads 792.0 ps at SS, while the bank's view gives the pin a setup time of -64.9 ps at TT, so the top's own run does not list the path; why the two differ by so much was not read further. The signature partition's worst flat hold at FF (-5.5 ps) is a header port path (`hdr_data[125]` into `u_sig/beat0[125]`), against +6.4 ps in its own run (-17.0 ps in the sixth pass).
+- Flat timing of the whole hierarchy on the seventh pass's GDS set: setup -332.0 / -137.4 / +8.4 ps and hold +11.6 / +2.1 / -5.5 ps at SS / TT / FF. The worst setup path at SS and TT runs from the top's `age_snapshot_limit[1]` into the banks' `t1_limit[1]`: one inverter drives the value to all four banks over 88.9 fF, and its wire reaches bank 2's hold cell at SS after 358.3 ps with 1,071 ps of slew, which takes the cell itself to 433.8 ps. The bank's view gives its input pins no slew limit and a scalar setup time, so the top's own run neither judges that slew nor lets it lengthen the path inside the bank: the top's nets into the partitions' pins need a slew limit of their own, in the views or in the top's constraints. The signature partition's worst flat hold at FF (-5.5 ps) is a header port path (`hdr_data[125]` into `u_sig/beat0[125]`), against +6.4 ps in its own run (-17.0 ps in the sixth pass).
 - `make signoff` from a clean checkout: started in a fresh clone in the seventh pass and not ended at landing (`runs/seventh_pass.rst`). On this machine the top's stages take about five hours on 10 threads (tree 70 minutes, global route 25, route 2 hours 32 minutes, ECO 27, final 6) after about one and a half for synthesis and the partitions, and the three levels' sign-off runs about one and a half more, so a clean run does not fit in one working session here.
 - Revision B is not started.
 - Weaknesses: the scrubber's deadline is not proved against every traffic sequence. No directed case places a scrub or kick read exactly two cycles before a probe's write. The specification does not state when a chain takes and releases its stash claim, and no assertion holds that an entry is claimed by at most one chain. A configuration slot read ends a kick chain instead of repeating its step (rare, not measured). STASH_INS is checked only by an assertion. The flow's partition insertion (mean over its scan flops) and sign-off's clock latency figure differ, and which one the top should use is not settled. OpenROAD reads its script in blocks while it runs, so a flow script changed in place during a run breaks that run. The signature partition's tree stage inserts about 800 hold buffers before routing; which endpoints need them was read only in part (309 flop data pins and 14 scan inputs below zero before the repair, in a scratch run).
@@ -121,7 +121,7 @@ The test command is
 
     bash .ci/run
 
-which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict and hand-off checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` at commit 9d56922 in 885 s, at 181dd93 in 984 s, at 00937b8 in 962 s, at e413b6b in 924 s, at 55b9728 in 814 s, at dff69e4 in 819 s, at 4e0eb3d in 1,058 s and at ce8d3fc in 1,062 s, beside other runs. The commits after ce8d3fc change only the README and the run records.
+which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict and hand-off checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` at commit 9d56922 in 885 s, at 181dd93 in 984 s, at 00937b8 in 962 s, at e413b6b in 924 s, at 55b9728 in 814 s, at dff69e4 in 819 s, at 4e0eb3d in 1,058 s, at ce8d3fc in 1,062 s and at 1dbdaeb in 925 s, beside other runs. The commits after 1dbdaeb change only the README and the run records.
 
 Other targets:
 
@@ -131,7 +131,7 @@ Other targets:
 | `make place` | floorplan, power grid, scan and placement at every level |
 | `make views` | the partitions' abstracts and timing views, one corner a session |
 | `make cts`, `make global`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, fill and GDS of every level (a stage stops on overflow, and a partition also on timing too far off for detailed routing; violations left by the router go on to the GDS, where sign-off counts them) |
-| `make eco` | the top's ECO stage on its routed database (`flow/eco.tcl`): repair on extracted wires and a new route of the changed nets; not on the way to the final database (`runs/fifth_pass.rst`) |
+| `make eco` | the top's ECO stage on its routed database (`flow/eco.tcl`): hold repair and a slew repair of the nets to the clock gates' SE pins on extracted wires, and a new route of the changed nets; the top's final stage reads its database (`runs/seventh_pass.rst`) |
 | `make signoff` | every level to GDS, `signoff run` in full on the bank, the signature partition and the top (`RECORD=1` records the runs), then flat timing and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level into `build/handoff/` |
 | `make flat-timing`, `make check-targets` | flat timing of the whole hierarchy in `sta`, and the targets that `signoff` does not measure |
@@ -141,7 +141,7 @@ Other targets:
 | `make model` | the reference model's occupancy measurement |
 | `make xcheck` | the four-state reset check (Icarus) on the synthesized netlists |
 
-A stage reruns only when the content of its inputs changes. `build/` may be a link to a cache folder.
+A stage reruns only when the content of its inputs changes. `build/` may be a link to a cache folder. Each level's OpenROAD runs take the thread count of its recorded runs (`PNR_THREADS_ddf_bank`, `PNR_THREADS_ddf_sig`, `PNR_THREADS_ddf_top`: 4, 6 and 10), since the placer's and router's results differ between thread counts (the partitions repeat byte for byte at theirs; the top's detailed route did not repeat to the violation at 10 threads); `PNR_THREADS=N` sets one count for all.
 
 ## Layout of the repository
 
