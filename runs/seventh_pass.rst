@@ -92,7 +92,7 @@ TT     -137.4 / -395.8 ps    +2.1 / 0.0 ps          banks 24.2 / 24.2, signature
 FF     +8.4 / 0.0 ps         -5.5 / -9.0 ps         banks 17.0 / 17.0, signature -5.5 / 6.4 ps
 ====== ===================== ====================== =================================================
 
-(Sixth pass: setup -313.2, -112.5 and +19.1 ps, hold -29.6, -33.4 and -33.3 ps.) The top's hold misses are gone flat too; what is left at FF is the signature partition's header port paths (``hdr_data[125]`` into ``u_sig/beat0[125]``, -5.5 ps; ``hdr_data[119]``, ``hdr_desc[5]``), against -17.0 ps in the sixth pass. The worst flat setup path at SS and at TT now runs from the top's ``age_snapshot_limit[1]`` into bank 2's ``t1_limit[1]`` (the same register into bank 0 next): the top's ``INVx4`` that drives the value to all four banks carries 88.9 fF. A second flat session at SS with the input pins in the report split the step: the wire from that inverter to bank 2's hold cell ``hold784`` takes 358.3 ps and arrives with 1,071 ps of slew, and the hold cell then takes 433.8 ps. The bank's timing view gives its input pins no slew limit and a scalar setup time (-64.9 ps at TT for this pin), so the top's own run neither judges the slew at them nor lets it lengthen the path inside the bank: top nets into the partitions' pins need a slew limit of their own, in the views or in the top's constraints.
+(Sixth pass: setup -313.2, -112.5 and +19.1 ps, hold -29.6, -33.4 and -33.3 ps.) The top's hold misses are gone flat too; what is left at FF is the signature partition's header port paths (``hdr_data[125]`` into ``u_sig/beat0[125]``, -5.5 ps; ``hdr_data[119]``, ``hdr_desc[5]``), against -17.0 ps in the sixth pass. The worst flat setup path at SS and at TT now runs from the top's ``age_snapshot_limit[1]`` into bank 2's ``t1_limit[1]`` (the same register into bank 0 next): the top's ``INVx4`` that drives the value to all four banks carries 88.9 fF. A second flat session at SS with the input pins in the report split the step: the wire from that inverter to bank 2's hold cell ``hold784`` takes 358.3 ps and arrives with 1,071 ps of slew, and the hold cell then takes 433.8 ps. The bank's timing view gives its input pins no slew limit and a scalar setup time (-64.9 ps at TT for this pin), so the top's own run neither judges the slew at them nor lets it lengthen the path inside the bank: top nets into the partitions' pins need a slew limit of their own, in the views or in the top's constraints. A scratch session on the final database and its extraction (all three corners loaded, the worst of them read) found 30 of the partitions' 781 input pins over 320 ps: up to 1,238 ps on the banks' ``age_limit[13]``, ``[1]`` and ``[12]`` (banks 0 and 2), and 434 to 542 ps on some ``req_index`` and ``req_valid`` pins.
 
 A clean build
 -------------

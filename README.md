@@ -107,7 +107,7 @@ Open. Misses of a sign-off run stand in `signoff/pending` with their figures (th
 - Top timing: after the tree -111.7 ps of setup and -27.5 ps of hold at FF on the tree's global routes; on the global-route stage's routes after repair -15.0 and -39.2 ps; on the route stage's fresh routes -301.3 and -56.5 ps, after the last repair on them -51.3 and -37.8 ps, and on the global route after that -308.7 and -30.3 ps; at sign-off -153.1 ps (SS) and -34.9 ps in the fourth pass, -155.7 ps and -33.4 ps in the sixth (seven router passes), -156.0 ps and +0.05 ps in the seventh (ECO stage). A sixth-pass trial that kept the first route's guides for the nets that the repair left alone read -376.7 ps at SS after the final stage's swaps and left 19,000 router violations, so it was not taken. The tree's trunk nets are detoured on every global route (the partition clock net 348.3 um for 138.0 um of half-perimeter), so the clock's mean arrival moved 58 ps between the route stage's two routes, and a repair made on one route is partly lost on the next. The worst setup path ends on a stash clock-gate copy's enable, whose clock pin is reached 157 ps before the launching register's, and the worst slew pins sit behind `req_entry[77]`, whose output drives 86.3 fF on a net laid out by the last global route after the repair.
 - Top hold at FF passes by 0.05 ps in the seventh pass's run: the final stage undoes swaps only where hold falls below zero, so the swaps spend the ECO stage's 10 ps margin. Flat, hold at FF fails by 5.5 ps on the signature partition's header port paths (below).
 - Target check (seventh pass): the bank's final utilization is 56.1% against 52% +-2 (48.5% at placement), and the spares take 2.41% (bank) and 2.11% (top) of the cell area against 2.5 to 3.5%.
-- Flat timing of the whole hierarchy on the seventh pass's GDS set: setup -332.0 / -137.4 / +8.4 ps and hold +11.6 / +2.1 / -5.5 ps at SS / TT / FF. The worst setup path at SS and TT runs from the top's `age_snapshot_limit[1]` into the banks' `t1_limit[1]`: one inverter drives the value to all four banks over 88.9 fF, and its wire reaches bank 2's hold cell at SS after 358.3 ps with 1,071 ps of slew, which takes the cell itself to 433.8 ps. The bank's view gives its input pins no slew limit and a scalar setup time, so the top's own run neither judges that slew nor lets it lengthen the path inside the bank: the top's nets into the partitions' pins need a slew limit of their own, in the views or in the top's constraints. The signature partition's worst flat hold at FF (-5.5 ps) is a header port path (`hdr_data[125]` into `u_sig/beat0[125]`), against +6.4 ps in its own run (-17.0 ps in the sixth pass).
+- Flat timing of the whole hierarchy on the seventh pass's GDS set: setup -332.0 / -137.4 / +8.4 ps and hold +11.6 / +2.1 / -5.5 ps at SS / TT / FF. The worst setup path at SS and TT runs from the top's `age_snapshot_limit[1]` into the banks' `t1_limit[1]`: one inverter drives the value to all four banks over 88.9 fF, and its wire reaches bank 2's hold cell at SS after 358.3 ps with 1,071 ps of slew, which takes the cell itself to 433.8 ps. The bank's view gives its input pins no slew limit and a scalar setup time, so the top's own run neither judges that slew nor lets it lengthen the path inside the bank: the top's nets into the partitions' pins need a slew limit of their own, in the views or in the top's constraints. In a scratch session on the final database, 30 of the partitions' 781 input pins were over 320 ps (up to 1,238 ps on the banks' `age_limit` pins). The signature partition's worst flat hold at FF (-5.5 ps) is a header port path (`hdr_data[125]` into `u_sig/beat0[125]`), against +6.4 ps in its own run (-17.0 ps in the sixth pass).
 - `make signoff` from a clean checkout: started in a fresh clone in the seventh pass and not ended at landing (`runs/seventh_pass.rst`). On this machine the top's stages take about five hours on 10 threads (tree 70 minutes, global route 25, route 2 hours 32 minutes, ECO 27, final 6) after about one and a half for synthesis and the partitions, and the three levels' sign-off runs about one and a half more, so a clean run does not fit in one working session here.
 - Revision B is not started.
 - Weaknesses: the scrubber's deadline is not proved against every traffic sequence. No directed case places a scrub or kick read exactly two cycles before a probe's write. The specification does not state when a chain takes and releases its stash claim, and no assertion holds that an entry is claimed by at most one chain. A configuration slot read ends a kick chain instead of repeating its step (rare, not measured). STASH_INS is checked only by an assertion. The flow's partition insertion (mean over its scan flops) and sign-off's clock latency figure differ, and which one the top should use is not settled. OpenROAD reads its script in blocks while it runs, so a flow script changed in place during a run breaks that run. The signature partition's tree stage inserts about 800 hold buffers before routing; which endpoints need them was read only in part (309 flop data pins and 14 scan inputs below zero before the repair, in a scratch run).
