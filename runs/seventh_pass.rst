@@ -113,6 +113,6 @@ What follows
 - Setup: the worst path ends on a clock-gate copy's enable, whose clock pin is reached 157 ps before the launching register's; the enable paths into the stash's gate copies need either earlier launching registers or a gate clocked later.
 - The router's leftovers at the crossing and north-east of the signature partition, as in the sixth pass.
 - The top's grid: the V7 vias where the M7 VSS lines end flush with the M8 strap along the north edge break V7.M7.EN.1; the fix is in the grid script and rebuilds the top from its grid stage.
-- Slew limits on the top's nets into the partitions' pins (the views carry none), so that the flow repairs and sign-off judges nets such as ``age_snapshot_limit[1]``'s.
+- Slew limits on the top's nets into the partitions' pins (the views carry none), so that the flow repairs and sign-off judges nets such as ``age_snapshot_limit[1]``'s. A second scratch session on the final database tried the ECO stage's SE-net pattern on the 24 nets behind the 30 pins: a 320 ps limit on the design, every other net held, ``repair_design``. It inserted 6 buffers and resized 2 cells, and on placement estimates of the changed nets 8 pins stayed over, among them the four on ``age_snapshot_limit[12]`` and ``[13]`` (1,031 to 1,238 ps), which the repair left as they were; why was not read. Nothing was routed, and flat timing was not run on it.
 - Flat hold at FF on the signature partition's header port paths (-5.5 ps), which its own run passes with +6.4 ps.
 - The clean build's sign-off steps, in the next session, from the clone's build folder.
