@@ -19,24 +19,6 @@ if {[string match "6_*" $::env(VIEW_SOURCE)]} {
 write_timing_model -library_name ${level}_$corner -cell_name $level \
   $build_dir/views/${level}_$corner.lib
 
-# INPUT SLEW LIMIT
-# write_timing_model gives the pins no max_transition, so the top's repairs
-# saw no limit at a partition's inputs: in the seventh pass, flat timing
-# read 1,071 ps of slew at a bank's age limit input at SS. Every input gets
-# the cells' own limit, the libraries' default_max_transition of 320 ps.
-set lib_file $build_dir/views/${level}_$corner.lib
-set stream [open $lib_file]
-set text [read $stream]
-close $stream
-set limited [regsub -all -line {^( *)direction : input;$} $text "\\1direction : input;\n\\1max_transition : 320;" text]
-if {$limited == 0} {
-  error "no input pin found in $lib_file"
-}
-set stream [open $lib_file w]
-puts -nonewline $stream $text
-close $stream
-puts "input pins and buses given a slew limit: $limited"
-
 # ABSTRACT AND INSERTION
 # The slow session writes them. The top's straps reach the supply pins on
 # M6. The top taps the partition's clock pin earlier by the mean insertion
