@@ -41,7 +41,11 @@ build/ddf_top/6_eco.hash: FORCE build/ddf_top/6_route.hash flow/eco.tcl flow/rou
 
 build/ddf_top/6_eco.odb: build/ddf_top/6_eco.hash build/ddf_top/6_route.odb
 	$(top_backend_env) ECO_STEP=extract $(call openroad_run,ddf_top,6_eco_extract) flow/eco.tcl
-	$(top_backend_env) ECO_STEP=repair $(call openroad_run,ddf_top,6_eco) flow/eco.tcl
+	rm -f build/ddf_top/6_eco_no_access.txt
+	for run in 1 2 3 4; do \
+		$(top_backend_env) ECO_STEP=repair $(call openroad_run,ddf_top,6_eco_$$run) flow/eco.tcl && exit 0; \
+		test -s build/ddf_top/6_eco_no_access.txt || exit 1; \
+	done; exit 1
 
 build/ddf_top/6_final.hash: FORCE build/ddf_top/6_eco.hash flow/final.tcl flow/final_swap.tcl $(BACKEND_COMMON)
 	$(write_stamp)

@@ -123,6 +123,30 @@ check_placement -verbose
 # pins are not those it had before the repair, loses its wires and is
 # routed again.
 set nets [changed_nets $before $pins_before]
+
+# PINS WITHOUT ACCESS POINTS
+# On the clean build's routed top, the router's second pass stopped with
+# [ERROR DRT-1231] Pin u_stash.g_entry\[13\].entry_sig\[25\]$_DFF_P_/SE does
+# not have access point. The pin's net (14 scan-enable loads) was not one
+# that this stage changed, and no cell beside the flop had moved. As the
+# kit's notes advise, such a net loses its wires too and is routed again:
+# the routing below writes the net of each such pin to this file and
+# stops, and make then runs the stage again (flow/backend_top.mk).
+set no_access_file $build_dir/6_eco_no_access.txt
+set no_access 0
+if {[file exists $no_access_file]} {
+  set stream [open $no_access_file]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      error "net $name of a pin without access point not found"
+    }
+    dict set nets $name $net
+    incr no_access
+  }
+  close $stream
+}
+puts "nets routed again for pins without access points: $no_access"
 dict for {name net} $nets {
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -149,7 +173,28 @@ check_guided $nets
 # routed top took 22 minutes on 8 threads and took its violations from
 # 15,766 to 9,893.
 set passes [dict get {ddf_top 2} $level]
-detailed_route -output_drc $build_dir/logs/6_eco_drc.rpt -droute_end_iter $passes -verbose 1
+set route_log ""
+if {[catch {tee -variable route_log \
+    [list detailed_route -output_drc $build_dir/logs/6_eco_drc.rpt -droute_end_iter $passes -verbose 1]} message]} {
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {[llength $pins] == 0} {
+    error $message
+  }
+  set stream [open $no_access_file a]
+  foreach {line pin_name} $pins {
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last "/" $pin_name] - 1}]]]
+    if {$inst == "NULL"} {
+      error "no instance for the pin $pin_name without access point"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {[string last "/" $pin_name] + 1}] end]]
+    if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+      error "no net on the pin $pin_name without access point"
+    }
+    puts $stream [[$iterm getNet] getName]
+  }
+  close $stream
+  error "router stopped on [expr {[llength $pins] / 2}] pin without access point; its net is routed again in the next run"
+}
 set violations 0
 if {[file exists $build_dir/logs/6_eco_drc.rpt]} {
   set report [open $build_dir/logs/6_eco_drc.rpt]
