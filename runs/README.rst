@@ -109,4 +109,10 @@ top routed, seventh pass     ddf_top  GDS                -156.0   -23,386.1  0.0
 bank sign-off, seventh pass  ddf_bank signoff PASS       +5.9     0          +17.0  0        0        564.1         seventh_pass.rst
 sig sign-off, seventh pass   ddf_sig  signoff PASS       +5.4     0          +6.4   0        0        2471.9        seventh_pass.rst
 top sign-off, seventh pass   ddf_top  signoff OPEN       -156.0              +0.05  0        7,181    6105.0        seventh_pass.rst
+top tree, views slew limit   ddf_top  clock tree         -172.7   -20,307.3  -52.7                                  eighth_pass.rst
+top GR, views slew limit     ddf_top  global route       -83.7    -4,992.5   -58.1  0                               eighth_pass.rst
+top routed, clean build      ddf_top  detailed route                                0        6,951                  eighth_pass.rst
+top ECO, clean build, first  ddf_top  ECO repair         -387.4   -109,814.0 +10.0           DRT-1231               eighth_pass.rst
+top ECO, clean build, again  ddf_top  detailed route     -387.4   -109,814.0 +10.0  0        7,418                  eighth_pass.rst
+top final, clean build       ddf_top  GDS                -169.5   -23,037.0  +0.3   0        7,418                  eighth_pass.rst
 ============================ ======== ================== ======== ========== ====== ======== ======== ============= ===============================

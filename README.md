@@ -8,9 +8,9 @@ The picture is the routed bank partition (four table macros along the north edge
 
 ## Targets and results
 
-Every level was synthesized from the RTL of 7ea2ece (the assertion guard). In the third pass (`runs/third_pass.rst`, flow of 5c3bfa7) the signature partition was rebuilt from its clock tree, with its profile macros clocked from the tree's root through a feed buffer, and signed off (SIGNOFF PASS, recorded in `runs/signoff.csv` at 9d56922). The bank was run again through make after each flow change and came out byte-identical to its second pass, signed off at 433240b. The top was rebuilt from its floorplan on the doubled M7 grid in the project's own build, with the bank's second-pass views and the signature partition's first-pass views through detailed routing, and its final stage by hand on the signature partition's new views; its full sign-off run is recorded at e1ce976. In the fourth pass (`runs/fourth_pass.rst`, flow of 3a23a5d) the top was rebuilt under make from its clock tree on both partitions' current views, with its tree balanced on a global route of its own and a repair on the route stage's fresh routes; its full sign-off run is recorded at 00937b8. The bank and the signature partition were rebuilt byte for byte and signed off again on their re-streamed GDS with the same figures, also recorded at 00937b8. In the fifth pass (`runs/fifth_pass.rst`) an ECO stage on the top's routed database was written and run (55b9728, `make eco`): its repair on the extracted wires reached -10.7 ps of setup at SS, +10.1 ps of hold at FF and no pin over the slew limit, but the router laid the changed nets out far around their guides in the north channel, and the final stage read -1,853.7 ps on its database. The stage was taken off the way to the final database; the three levels' final databases were rebuilt from their route stages under make with the same figures, both partitions were signed off again on their re-streamed GDS with the same figures, and the top's full sign-off run was repeated on its rebuilt GDS with `--record` (SIGNOFF OPEN, 24 passed, every miss listed in `signoff/pending`; `runs/signoff.csv` unchanged). In the sixth pass (`runs/sixth_pass.rst`, flow of 4e0eb3d) the top's route stage was run again under make with seven detailed-route passes instead of three: the router left 6,542 violations instead of 16,244, and the top's full sign-off run on the new GDS, recorded with `--record` at ce8d3fc, read 2,389 router shorts (4,175), 124 LVS shorts (439) and the same timing within a few picoseconds. A trial that kept the first global route's guides for the nets that the last repair left alone was not taken into the flow. In the seventh pass (`runs/seventh_pass.rst`, flow of 0019211) the top's ECO stage was put on the way to the final database, cut down to a hold repair and a slew repair of the nets to the clock gates' SE pins on the extracted routes, and the final stage now undoes threshold swaps that take hold below zero; the GDS of every level is streamed without write times. Both partitions were signed off again in full on their re-streamed GDS (SIGNOFF PASS, same figures), and the top's full sign-off run, recorded with `--record` at 06ee275, passes hold at every corner (+0.05 ps at FF) and reads 225 slew pins (340 before), with setup at SS as before and more router leftovers (7,181 against 6,542). A clean build (`make signoff` in a fresh clone) was started and had not ended at landing. The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
+Every level was synthesized from the RTL of 7ea2ece (the assertion guard). In the third pass (`runs/third_pass.rst`, flow of 5c3bfa7) the signature partition was rebuilt from its clock tree, with its profile macros clocked from the tree's root through a feed buffer, and signed off (SIGNOFF PASS, recorded in `runs/signoff.csv` at 9d56922). The bank was run again through make after each flow change and came out byte-identical to its second pass, signed off at 433240b. The top was rebuilt from its floorplan on the doubled M7 grid in the project's own build, with the bank's second-pass views and the signature partition's first-pass views through detailed routing, and its final stage by hand on the signature partition's new views; its full sign-off run is recorded at e1ce976. In the fourth pass (`runs/fourth_pass.rst`, flow of 3a23a5d) the top was rebuilt under make from its clock tree on both partitions' current views, with its tree balanced on a global route of its own and a repair on the route stage's fresh routes; its full sign-off run is recorded at 00937b8. The bank and the signature partition were rebuilt byte for byte and signed off again on their re-streamed GDS with the same figures, also recorded at 00937b8. In the fifth pass (`runs/fifth_pass.rst`) an ECO stage on the top's routed database was written and run (55b9728, `make eco`): its repair on the extracted wires reached -10.7 ps of setup at SS, +10.1 ps of hold at FF and no pin over the slew limit, but the router laid the changed nets out far around their guides in the north channel, and the final stage read -1,853.7 ps on its database. The stage was taken off the way to the final database; the three levels' final databases were rebuilt from their route stages under make with the same figures, both partitions were signed off again on their re-streamed GDS with the same figures, and the top's full sign-off run was repeated on its rebuilt GDS with `--record` (SIGNOFF OPEN, 24 passed, every miss listed in `signoff/pending`; `runs/signoff.csv` unchanged). In the sixth pass (`runs/sixth_pass.rst`, flow of 4e0eb3d) the top's route stage was run again under make with seven detailed-route passes instead of three: the router left 6,542 violations instead of 16,244, and the top's full sign-off run on the new GDS, recorded with `--record` at ce8d3fc, read 2,389 router shorts (4,175), 124 LVS shorts (439) and the same timing within a few picoseconds. A trial that kept the first global route's guides for the nets that the last repair left alone was not taken into the flow. In the seventh pass (`runs/seventh_pass.rst`, flow of 0019211) the top's ECO stage was put on the way to the final database, cut down to a hold repair and a slew repair of the nets to the clock gates' SE pins on the extracted routes, and the final stage now undoes threshold swaps that take hold below zero; the GDS of every level is streamed without write times. Both partitions were signed off again in full on their re-streamed GDS (SIGNOFF PASS, same figures), and the top's full sign-off run, recorded with `--record` at 06ee275, passes hold at every corner (+0.05 ps at FF) and reads 225 slew pins (340 before), with setup at SS as before and more router leftovers (7,181 against 6,542). A clean build (`make signoff` in a fresh clone) was started in the seventh pass. In the eighth pass (`runs/eighth_pass.rst`) it went on through the top's route stage, and its ECO stage then stopped on a pin that the router found without access point (DRT-1231). ce23a55 makes the ECO stage route that pin's net again, and the build went on from there through the final stage and GDS to the end of `make signoff`. Both partitions signed off again (SIGNOFF PASS, the same figures). The top's run is SIGNOFF OPEN with the seventh pass's five open checks: -169.5 ps of setup at SS (-156.0 before), hold +0.3 ps at FF, 2,607 router shorts, 225 LVS shorts and 16 DRC rule items. Flat timing, the target check and the project's other steps gave the seventh pass's results within a few picoseconds (scan shift, kept-net and four-state checks passed). The eighth pass also mended the top's grid at the die's north edge, the cause of the V7.M7.EN.1 markers, on a scratch grid stage (a637a97); that change is held back (d8f8aaa) until the clean build has ended. A 320 ps slew limit in the partitions' views was tried from the top's grid stage to its global route and taken out again (a00893a). The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
 
-Bank partition (`ddf_bank`), full sign-off run of the second pass (repeated in the third, fourth, fifth and seventh passes with the same figures): SIGNOFF PASS, 27 checks passed.
+Bank partition (`ddf_bank`), full sign-off run of the second pass (repeated in the third, fourth, fifth and seventh passes, and in the eighth pass's clean build, with the same figures): SIGNOFF PASS, 27 checks passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -25,7 +25,7 @@ Bank partition (`ddf_bank`), full sign-off run of the second pass (repeated in t
 | utilization | 52% | 48.5% placed (the floorplan check allows 46 to 54% before the clock tree); 56.1% on the final database, in `signoff/pending` | placement, target check |
 | cells | none stated | 2,462 synthesized, 2,809 placed | sign-off run, placement |
 
-Signature partition (`ddf_sig`), full sign-off run of the third pass (flow of 5c3bfa7, recorded at 9d56922; repeated in the fourth, fifth and seventh passes with the same figures): SIGNOFF PASS, 27 checks passed.
+Signature partition (`ddf_sig`), full sign-off run of the third pass (flow of 5c3bfa7, recorded at 9d56922; repeated in the fourth, fifth and seventh passes, and in the eighth pass's clean build, with the same figures): SIGNOFF PASS, 27 checks passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,32 +40,32 @@ Signature partition (`ddf_sig`), full sign-off run of the third pass (flow of 5c
 | utilization | 46% | 42.6% placed; 45.3% on the final database | placement, target check |
 | cells | none stated | 13,001 synthesized, 12,572 at sign-off (buffers and ties aside) | sign-off run |
 
-Top (`ddf_top`), full sign-off run of the seventh pass (flow of 0019211: the sixth pass's routed database, then the ECO stage and the final stage, run under make; recorded in `runs/signoff.csv` at 06ee275): SIGNOFF OPEN, 24 passed; routing, DRC, LVS, slack and electrical open, every miss listed in `signoff/pending`. Both partitions' runs of the seventh pass passed, so levels passed. The sixth pass's column is its own run (flow of 4e0eb3d, recorded at ce8d3fc).
+Top (`ddf_top`), full sign-off run of the seventh pass (flow of 0019211: the sixth pass's routed database, then the ECO stage and the final stage, run under make; recorded in `runs/signoff.csv` at 06ee275): SIGNOFF OPEN, 24 passed; routing, DRC, LVS, slack and electrical open, every miss listed in `signoff/pending`. Both partitions' runs of the seventh pass passed, so levels passed. The clean build's column is the top's run in the eighth pass's `make signoff` from a fresh clone (flow of ce23a55, which equals 0019211's but for the ECO stage's DRT-1231 step; not recorded with `--record`; `runs/eighth_pass.rst`): SIGNOFF OPEN with the same 24 passed and the same five checks open.
 
-| target | limit | seventh pass | sixth pass | run |
+| target | limit | seventh pass | clean build, eighth pass | run |
 |---|---|---|---|---|
-| setup at SS / TT / FF, func | 0 ps | -156.0 / +21.4 / +108.0 ps (507 of 14,588 endpoints at SS; a stash clock-gate copy's enable, whose clock pin is reached 157 ps before the launching register's) | -155.7 / +23.6 / +108.6 ps (509) | sign-off runs |
-| hold at SS / TT / FF | 0 ps | +11.6 / +8.0 / +0.05 ps (func and shift) | -29.6 / -33.4 / -33.3 ps (21 endpoints at FF) | sign-off runs |
+| setup at SS / TT / FF, func | 0 ps | -156.0 / +21.4 / +108.0 ps (507 of 14,588 endpoints at SS; a stash clock-gate copy's enable, whose clock pin is reached 157 ps before the launching register's) | -169.5 / +15.5 / +111.0 ps (508 endpoints; the same path) | sign-off runs |
+| hold at SS / TT / FF | 0 ps | +11.6 / +8.0 / +0.05 ps (func and shift) | +12.3 / +8.5 / +0.3 ps (func and shift) | sign-off runs |
 | output hold | 0 ps | passed | passed | sign-off runs |
-| slew, capacitance | Liberty limits | 225 pins over 320 ps at SS, 167 at TT, 165 at FF (worst 1,664 ps behind `req_entry[77]`); 2 drivers over (`req_entry[77]` 87.9 fF, `response_live[15]` 50.2 fF) | 340 pins at SS (worst 1,653 ps); 2 drivers | sign-off runs |
+| slew, capacitance | Liberty limits | 225 pins over 320 ps at SS, 167 at TT, 165 at FF (worst 1,664 ps behind `req_entry[77]`); 2 drivers over (`req_entry[77]` 87.9 fF, `response_live[15]` 50.2 fF) | 225 pins at SS, 170 at TT, 165 at FF (worst 1,639 ps, same pin); 2 drivers (87.5 fF, 50.3 fF) | sign-off runs |
 | port buffers | every port buffered | passed | passed | sign-off runs |
-| port skew; clock-pin slew at TT | 42 ps; 60 ps | 28.4 ps at SS; 40.3 ps | 28.2 ps; 41.0 ps | sign-off runs |
-| static IR drop | 2.0% for the top | 1.57% VDD, 1.58% VSS, worst at bank 3 and bank 2 | 1.57%, 1.58% | sign-off runs |
-| power | none stated | 135.7 mW (113.2 mW in the macros) | 135.5 mW | sign-off runs |
-| routing, LVS | clean | 35 of 39 router items fail (2,646 shorts); 204 LVS shorts | 35 of 39 (2,389 shorts); 124 | sign-off runs |
-| DRC | clean | 17 of 20 rule items fail (240 M4.AUX.3, 230 M4.S.2, 184 M4.S.1 among them; V7.M7.EN.1 new, 118) | 16 of 19 (218, 196, 152) | sign-off runs |
+| port skew; clock-pin slew at TT | 42 ps; 60 ps | 28.4 ps at SS; 40.3 ps | 28.0 ps; 40.4 ps | sign-off runs |
+| static IR drop | 2.0% for the top | 1.57% VDD, 1.58% VSS, worst at bank 3 and bank 2 | 1.58% | sign-off runs |
+| power | none stated | 135.7 mW (113.2 mW in the macros) | 135.7 mW | sign-off runs |
+| routing, LVS | clean | 35 of 39 router items fail (2,646 shorts); 204 LVS shorts | 35 of 39 (2,607 shorts); 225 | sign-off runs |
+| DRC | clean | 17 of 20 rule items fail (240 M4.AUX.3, 230 M4.S.2, 184 M4.S.1 among them; V7.M7.EN.1 new, 118) | 16 of 19 (246, 204, 200; V7.M7.EN.1 118) | sign-off runs |
 | crossings, levels | clean; every level signed off | passed; passed | passed; passed | sign-off runs |
-| detailed-route violations at the end of the flow | 0 | 7,181 (route stage 6,542, ECO stage's three passes) | 6,542 after seven passes | flow logs |
+| detailed-route violations at the end of the flow | 0 | 7,181 (route stage 6,542, ECO stage's three passes) | 7,418 (route stage 6,951, ECO stage's three passes) | flow logs |
 | bench, gate-level simulation, equivalence, coverage, mutants | every run passes | passed (mutants 27 of 30, 18 of 20) | passed | sign-off runs |
-| cell area; cells placed | none stated | 6,105.0 um2; 38,878 | 6,052.7 um2 | sign-off runs |
+| cell area; cells placed | none stated | 6,105.0 um2; 38,878 | 6,103.6 um2; 38,858 | sign-off runs |
 
 Whole design:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 840 ps | bank +5.9 ps and signature +5.4 ps signed off (433240b, 9d56922; again at 00937b8); top, sixth pass (the fourth pass's tree and global routes): -111.7 ps after its tree on the tree's global routes, -15.0 ps on its global routes after repair, -301.3 ps on the route stage's fresh routes, -51.3 ps after the last repair on them and -308.7 ps on the global route after it, -405.1 ps extracted after seven router passes, -155.7 ps at sign-off after 3,908 threshold swaps (hold -33.4 ps); seventh pass, after the ECO stage on that routed database: -416.5 ps extracted, -156.0 ps at sign-off after 3,887 swaps (hold +0.05 ps) | sign-off runs, flow logs of the fourth, sixth and seventh passes |
+| core clock at SS | 840 ps | bank +5.9 ps and signature +5.4 ps signed off (433240b, 9d56922; again at 00937b8); top, sixth pass (the fourth pass's tree and global routes): -111.7 ps after its tree on the tree's global routes, -15.0 ps on its global routes after repair, -301.3 ps on the route stage's fresh routes, -51.3 ps after the last repair on them and -308.7 ps on the global route after it, -405.1 ps extracted after seven router passes, -155.7 ps at sign-off after 3,908 threshold swaps (hold -33.4 ps); seventh pass, after the ECO stage on that routed database: -416.5 ps extracted, -156.0 ps at sign-off after 3,887 swaps (hold +0.05 ps); eighth pass's clean build, after its own route and ECO stages: -399.8 ps extracted, -169.5 ps at sign-off after 3,879 swaps (hold +0.3 ps) | sign-off runs, flow logs of the fourth, sixth, seventh and eighth passes |
 | flat timing, whole hierarchy | 0 ps | setup -332.0 / -137.4 / +8.4 ps, hold +11.6 / +2.1 / -5.5 ps at SS / TT / FF on the seventh pass's GDS set; the worst setup path runs from `age_snapshot_limit[1]` into the banks' `t1_limit[1]`; banks' inner hold flat equals their own runs; the signature partition reads -5.5 ps at FF flat (a header port path into it) against +6.4 ps alone (sixth pass: setup -313.2 / -112.5 / +19.1, hold -29.6 / -33.4 / -33.3 ps) | `make flat-timing`, `runs/seventh_pass.rst` |
-| scan shift through every chain | every chain shifts | nine chains (3,393 to 8 flops) passed in 3,649 cycles on the seventh pass's routed netlists (and on the third, fourth and sixth passes') | `make scan-shift-final` (`runs/seventh_pass.rst`) |
+| scan shift through every chain | every chain shifts | nine chains (3,393 to 8 flops) passed in 3,649 cycles on the seventh pass's routed netlists (and on the third, fourth and sixth passes', and the eighth pass's clean build) | `make scan-shift-final` (`runs/seventh_pass.rst`) |
 | throughput | at least 500 packets per 1,000 cycles | 500.1 | bench `+test=workload` at 89.5% occupancy |
 | lost inserts at 90% occupancy | none stated | 3.9 per million in four long RTL runs; 0 in the bench's workload; model 0 (revision A), about 16 (revision B) | `doc/model.rst`, Lost inserts in the RTL against the model |
 | line and branch coverage | 90% | top 99.6% and 99.5%, both partitions 100%, no exclusions | `signoff run --only coverage` at each level, in the CI run of a0d60b0 |
@@ -79,9 +79,9 @@ Whole design:
 
 ## Status
 
-The design is not signed off. The RTL is frozen at 7ea2ece (declared in the specification, "RTL freeze"): a later RTL change needs a reason from a report, a review or a failing test. Both partitions are signed off: the bank on its second-pass layout (433240b) and the signature partition on its third-pass layout (9d56922), each rebuilt byte for byte and signed off again with the same figures in the fourth, fifth and seventh passes. The top was rebuilt from its clock tree in the fourth pass, from its route stage in the sixth (seven detailed-route passes) and from its ECO stage in the seventh; its sign-off run of the seventh pass stays open on setup at SS (-156.0 ps; TT and FF pass), slew (225 pins at SS), two capacitance drivers and the router's leftovers (7,181 violations, 2,646 shorts, 204 LVS shorts, 17 DRC rule items); its hold (+0.05 ps at FF), output hold, IR drop (1.58%), port skew (28.4 ps), clock-pin slew, port buffers, crossings and levels pass. A `make signoff` from a fresh clone was started in this pass and had not ended at landing (`runs/seventh_pass.rst`, A clean build).
+The design is not signed off. The RTL is frozen at 7ea2ece (declared in the specification, "RTL freeze"): a later RTL change needs a reason from a report, a review or a failing test. Both partitions are signed off: the bank on its second-pass layout (433240b) and the signature partition on its third-pass layout (9d56922), each rebuilt byte for byte and signed off again with the same figures in the fourth, fifth and seventh passes. The top was rebuilt from its clock tree in the fourth pass, from its route stage in the sixth (seven detailed-route passes) and from its ECO stage in the seventh; its sign-off run of the seventh pass stays open on setup at SS (-156.0 ps; TT and FF pass), slew (225 pins at SS), two capacitance drivers and the router's leftovers (7,181 violations, 2,646 shorts, 204 LVS shorts, 17 DRC rule items); its hold (+0.05 ps at FF), output hold, IR drop (1.58%), port skew (28.4 ps), clock-pin slew, port buffers, crossings and levels pass. A `make signoff` from a fresh clone, started in the seventh pass, stopped in the eighth at the top's ECO stage on a router error (DRT-1231), which ce23a55 handles; resumed with it, the build reached GDS and ran every sign-off step (`runs/eighth_pass.rst`, The clean build).
 
-RTL changes from the first full pass's reports: none was made before the freeze. The reports read were these. The worst setup path at sign-off ends on a stash clock-gate copy's enable whose clock pin is reached 157 ps before the launching register's, a matter of the clock tree rather than of the path's ten cells. The flat worst path at SS and TT is a configuration register (`age_snapshot_limit[1]`) driven to all four banks by one inverter over 88.9 fF, a wire and buffering matter of the top. Hold now passes at the top after the ECO stage's hold buffers. The router's leftovers sit at the central crossing and north-east of the signature partition; whether the RTL's structure (one decision driving the issue registers of all four banks) should change for that congestion was not tried, and a change for it would now need that report as its reason.
+RTL changes from the first full pass's reports: none was made before the freeze. The reports read were these. The worst setup path at sign-off ends on a stash clock-gate copy's enable whose clock pin is reached 157 ps before the launching register's, a matter of the clock tree rather than of the path's ten cells. The flat worst path at SS and TT is a configuration register (`age_snapshot_limit[1]`) driven to all four banks by one inverter over 88.9 fF, a wire and buffering matter of the top. Hold now passes at the top after the ECO stage's hold buffers. The router's leftovers sit at the central crossing and north-east of the signature partition; whether the RTL's structure (one decision driving the issue registers of all four banks) should change for that congestion was not tried, and a change for it would now need that report as its reason. The eighth pass counted the seventh pass's 507 setup misses at SS by startpoint: 355 start at one register, `u_decision.to_stash7`, the stash's insert. That register reaches 105 clock-gate copy enables and 250 entry registers through the lowest-free-entry priority (`runs/eighth_pass.rst`, Where the top's setup misses start). This count is the report for an RTL change after the freeze, such as the lowest free entry registered a cycle ahead. No such change was made.
 
 Closed:
 - RTL of every unit at full size, lint clean. The stash has a second write port, so a new stash entry no longer cancels a kick write. This took the lost inserts at 90% from 686 to 3.9 per million (`doc/model.rst`), and its design review is rows T1 to T3 of `doc/design_review.rst`. The RTL assertions start only once a reset has acted, so gate-level runs from random or all-ones starts pass.
@@ -102,13 +102,16 @@ Closed:
 - Four-state reset check and the revision B kept-net check, in CI.
 
 Open. Misses of a sign-off run stand in `signoff/pending` with their figures (the project's own checks list theirs under keys without a colon). Neither partition has a sign-off miss left.
+- The top's ECO stage stops when the router finds a pin without access point (DRT-1231), as it did in the clean build on a net that the stage had not changed. Since ce23a55 it writes that pin's net to a file and stops, and make runs the repair step again, up to four times, with that net's wires destroyed too. In the clean build the second run took `net5255` along and routed through (7,418 violations). The net's pin had no moved neighbour, and why the router found no access point there was not read.
 - Top ECO stage (`flow/eco.tcl`), on the way to the final database since the seventh pass, repairs only hold and the slew of the nets to the clock gates' SE pins. The fifth pass's version, which also repaired slew on every net, resized drivers and repaired setup, reached -10.7 ps of setup at SS on its estimates, but its 2,664 changed nets came out far around their guides in the north channel and the final stage read -1,853.7 ps (`runs/fifth_pass.rst`). The seventh pass's SE-net repair took the sign-off slew misses from 340 to 225, but its rerouted nets added 213 router violations; the rest of the slew misses are data nets laid out around the full channels, whose drivers a repair on estimated wires judges as met (the fifth pass cleared 67 such pins with a buffer halfway along their 26 nets).
-- The top's router leftovers: 7,181 after the route stage's seven passes and the ECO stage's three (seventh pass), of which 3,121 lie at the crossing of the central channels and 2,531 north-east of the signature partition, where the north channel meets the channel beside bank 0 (sixth pass, before the ECO stage: 2,942 and 2,486 of 6,542). Both places are filled wall to wall on M2 to M6, while M7 carried 1.1% of the top's wire in the seventh pass's run; the top's global route holds nothing back on any layer, so it reads no overflow there. The seventh pass's DRC run lists a rule item that the sixth pass's did not, V7.M7.EN.1, from the top's power grid rather than the router: its markers (118, all at y 123.86 um, x 90 to 95 um, inside one drawn window) sit on the power grid's V7 vias where the M7 VSS lines (32 nm wide, 1.344 um apart) end flush with the M8 VSS strap along the die's north edge (both end at y 123.880 um), so the vias there have no M7 enclosure on either pair of sides; the grid is unchanged since the sixth pass, whose run did not list the item, so its windows cannot have covered this spot; the fault is likely to stand along the whole north edge, and only the top's grid script (an M7 line end past the strap, or a via array held off the strap's edge) mends it.
+- The top's router leftovers: 7,181 after the route stage's seven passes and the ECO stage's three (seventh pass), of which 3,121 lie at the crossing of the central channels and 2,531 north-east of the signature partition, where the north channel meets the channel beside bank 0 (sixth pass, before the ECO stage: 2,942 and 2,486 of 6,542). Both places are filled wall to wall on M2 to M6, while M7 carried 1.1% of the top's wire in the seventh pass's run; the top's global route holds nothing back on any layer, so it reads no overflow there. The seventh pass's DRC run lists a rule item that the sixth pass's did not, V7.M7.EN.1, from the top's power grid rather than the router: its markers (118, all at y 123.86 um, x 90 to 95 um, inside one drawn window) sit on the power grid's V7 vias where the M7 VSS lines (32 nm wide, 1.344 um apart) end flush with the M8 VSS strap along the die's north edge (both end at y 123.880 um), so the vias there have no M7 enclosure on either pair of sides; the grid is unchanged since the sixth pass, whose run did not list the item, so its windows cannot have covered this spot. The eighth pass read the grid stage's database: pdngen trims the M7 VSS straps at the northmost M8 VSS strap, whose via arrays keep 4 nm of M7 past their top cut against 11 nm, along the whole edge. a637a97 draws the M7 straps to the die's edges (`-extend_to_boundary`). A scratch grid stage with it drew every strap from y 0 to 125.280 um, passed the stage's own checks and wrote the same bump feed points. d8f8aaa holds the change back until the clean build has ended; the top's next rebuild takes it from its grid stage.
 - Top timing: after the tree -111.7 ps of setup and -27.5 ps of hold at FF on the tree's global routes; on the global-route stage's routes after repair -15.0 and -39.2 ps; on the route stage's fresh routes -301.3 and -56.5 ps, after the last repair on them -51.3 and -37.8 ps, and on the global route after that -308.7 and -30.3 ps; at sign-off -153.1 ps (SS) and -34.9 ps in the fourth pass, -155.7 ps and -33.4 ps in the sixth (seven router passes), -156.0 ps and +0.05 ps in the seventh (ECO stage). A sixth-pass trial that kept the first route's guides for the nets that the repair left alone read -376.7 ps at SS after the final stage's swaps and left 19,000 router violations, so it was not taken. The tree's trunk nets are detoured on every global route (the partition clock net 348.3 um for 138.0 um of half-perimeter), so the clock's mean arrival moved 58 ps between the route stage's two routes, and a repair made on one route is partly lost on the next. The worst setup path ends on a stash clock-gate copy's enable, whose clock pin is reached 157 ps before the launching register's, and the worst slew pins sit behind `req_entry[77]`, whose output drives 86.3 fF on a net laid out by the last global route after the repair.
 - Top hold at FF passes by 0.05 ps in the seventh pass's run: the final stage undoes swaps only where hold falls below zero, so the swaps spend the ECO stage's 10 ps margin. Flat, hold at FF fails by 5.5 ps on the signature partition's header port paths (below).
 - Target check (seventh pass): the bank's final utilization is 56.1% against 52% +-2 (48.5% at placement), and the spares take 2.41% (bank) and 2.11% (top) of the cell area against 2.5 to 3.5%.
-- Flat timing of the whole hierarchy on the seventh pass's GDS set: setup -332.0 / -137.4 / +8.4 ps and hold +11.6 / +2.1 / -5.5 ps at SS / TT / FF. The worst setup path at SS and TT runs from the top's `age_snapshot_limit[1]` into the banks' `t1_limit[1]`: one inverter drives the value to all four banks over 88.9 fF, and its wire reaches bank 2's hold cell at SS after 358.3 ps with 1,071 ps of slew, which takes the cell itself to 433.8 ps. The bank's view gives its input pins no slew limit and a scalar setup time, so the top's own run neither judges that slew nor lets it lengthen the path inside the bank: the top's nets into the partitions' pins need a slew limit of their own, in the views or in the top's constraints. In a scratch session on the final database, 30 of the partitions' 781 input pins were over 320 ps (up to 1,238 ps on the banks' `age_limit` pins). The signature partition's worst flat hold at FF (-5.5 ps) is a header port path (`hdr_data[125]` into `u_sig/beat0[125]`), against +6.4 ps in its own run (-17.0 ps in the sixth pass).
-- `make signoff` from a clean checkout: started in a fresh clone in the seventh pass and not ended at landing (`runs/seventh_pass.rst`). On this machine the top's stages take about five hours on 10 threads (tree 70 minutes, global route 25, route 2 hours 32 minutes, ECO 27, final 6) after about one and a half for synthesis and the partitions, and the three levels' sign-off runs about one and a half more, so a clean run does not fit in one working session here.
+- Flat timing of the whole hierarchy (`flat_timing` in `signoff/pending`) on the seventh pass's GDS set: setup -332.0 / -137.4 / +8.4 ps and hold +11.6 / +2.1 / -5.5 ps at SS / TT / FF; on the clean build's, -338.6 / -143.1 / +3.3 and +12.3 / +0.7 / -6.1 ps, on the same paths. The worst setup path at SS and TT runs from the top's `age_snapshot_limit[1]` into the banks' `t1_limit[1]`: one inverter drives the value to all four banks over 88.9 fF, and its wire reaches bank 2's hold cell at SS after 358.3 ps with 1,071 ps of slew, which takes the cell itself to 433.8 ps. The bank's view gives its input pins no slew limit and a scalar setup time, so the top's own run neither judges that slew nor lets it lengthen the path inside the bank: the top's nets into the partitions' pins need a slew limit of their own, in the views or in the top's constraints. In a scratch session on the final database, 30 of the partitions' 781 input pins were over 320 ps (up to 1,238 ps on the banks' `age_limit` pins). The signature partition's worst flat hold at FF (-5.5 ps) is a header port path (`hdr_data[125]` into `u_sig/beat0[125]`), against +6.4 ps in its own run (-17.0 ps in the sixth pass). The eighth pass tried two fixes (`runs/eighth_pass.rst`), and neither is in the flow:
+  - A 320 ps limit on every input of the views. From the top's grid stage to its global route on 4 threads, the placement parted from the seventh pass's at its first timing-driven repair. The tree then read -172.7 ps of setup at SS against -111.7, and the global route after its repair -83.7 ps against -15.0, with port registers up to 89.3 ps after the mean. The change was taken out again (a00893a), since one sample cannot tell the limit's effect from the tree's spread.
+  - The ECO stage's SE-net repair widened to the nets on partition pins over the limit (scratch). `repair_design` left the banks' `age_limit[12]` and `[13]` at 1,018 and 1,216 ps, with their drivers unchanged, as an earlier scratch run had. Why was not read.
+- `make signoff` from a clean checkout ran to its end over two sessions (`runs/seventh_pass.rst`, `runs/eighth_pass.rst`). Its clone followed the branch from af0cfa5 to ce23a55, and make reran what each commit changed. It has not been run from its first stage to its end in one go. On this machine the top's stages take about five hours on 10 threads (tree 70 minutes, global route 25, route 2 hours 32 minutes, ECO 27, final 6) after about one and a half for synthesis and the partitions, and the three levels' sign-off runs about one and a half more, so a clean run does not fit in one working session here.
 - Revision B is not started.
 - Weaknesses: the scrubber's deadline is not proved against every traffic sequence. No directed case places a scrub or kick read exactly two cycles before a probe's write. The specification does not state when a chain takes and releases its stash claim, and no assertion holds that an entry is claimed by at most one chain. A configuration slot read ends a kick chain instead of repeating its step (rare, not measured). STASH_INS is checked only by an assertion. The flow's partition insertion (mean over its scan flops) and sign-off's clock latency figure differ, and which one the top should use is not settled. OpenROAD reads its script in blocks while it runs, so a flow script changed in place during a run breaks that run. The signature partition's tree stage inserts about 800 hold buffers before routing; which endpoints need them was read only in part (309 flop data pins and 14 scan inputs below zero before the repair, in a scratch run).
 - The locked `cells` figures are twice the requirements' estimates (`size_limits` in `signoff/pending`).
@@ -121,7 +124,7 @@ The test command is
 
     bash .ci/run
 
-which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict and hand-off checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` at commit 9d56922 in 885 s, at 181dd93 in 984 s, at 00937b8 in 962 s, at e413b6b in 924 s, at 55b9728 in 814 s, at dff69e4 in 819 s, at 4e0eb3d in 1,058 s, at ce8d3fc in 1,062 s and at 1dbdaeb in 925 s, beside other runs. The commits after 1dbdaeb change only the README, the run records and the reasons of the DRC and target rows in `signoff/pending`.
+which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict and hand-off checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` at commit 9d56922 in 885 s, at 181dd93 in 984 s, at 00937b8 in 962 s, at e413b6b in 924 s, at 55b9728 in 814 s, at dff69e4 in 819 s, at 4e0eb3d in 1,058 s, at ce8d3fc in 1,062 s, at 1dbdaeb in 925 s, at a00893a in 989 s and at ce23a55 in 871 s, beside other runs. The commits after ce23a55 change only the README and the run records.
 
 Other targets:
 
@@ -131,7 +134,7 @@ Other targets:
 | `make place` | floorplan, power grid, scan and placement at every level |
 | `make views` | the partitions' abstracts and timing views, one corner a session |
 | `make cts`, `make global`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, fill and GDS of every level (a stage stops on overflow, and a partition also on timing too far off for detailed routing; violations left by the router go on to the GDS, where sign-off counts them) |
-| `make eco` | the top's ECO stage on its routed database (`flow/eco.tcl`): hold repair and a slew repair of the nets to the clock gates' SE pins on extracted wires, and a new route of the changed nets; the top's final stage reads its database (`runs/seventh_pass.rst`) |
+| `make eco` | the top's ECO stage on its routed database (`flow/eco.tcl`): hold repair and a slew repair of the nets to the clock gates' SE pins on extracted wires, and a new route of the changed nets, run again (up to four times) with the net of any pin that the router finds without access point; the top's final stage reads its database (`runs/seventh_pass.rst`, `runs/eighth_pass.rst`) |
 | `make signoff` | every level to GDS, `signoff run` in full on the bank, the signature partition and the top (`RECORD=1` records the runs), then flat timing and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level into `build/handoff/` |
 | `make flat-timing`, `make check-targets` | flat timing of the whole hierarchy in `sta`, and the targets that `signoff` does not measure |
