@@ -8,7 +8,7 @@ The picture is the routed bank partition (four table macros along the north edge
 
 ## Targets and results
 
-Every level was synthesized from the RTL of 7ea2ece (the assertion guard). In the third pass (`runs/third_pass.rst`, flow of 5c3bfa7) the signature partition was rebuilt from its clock tree, with its profile macros clocked from the tree's root through a feed buffer, and signed off (SIGNOFF PASS, recorded in `runs/signoff.csv` at 9d56922). The bank was run again through make after each flow change and came out byte-identical to its second pass, signed off at 433240b. The top was rebuilt from its floorplan on the doubled M7 grid in the project's own build, with the bank's second-pass views and the signature partition's first-pass views through detailed routing, and its final stage by hand on the signature partition's new views; its full sign-off run is recorded at e1ce976. In the fourth pass (`runs/fourth_pass.rst`, flow of 3a23a5d) the top was rebuilt under make from its clock tree on both partitions' current views, with its tree balanced on a global route of its own and a repair on the route stage's fresh routes; its full sign-off run is recorded at 00937b8. The bank and the signature partition were rebuilt byte for byte and signed off again on their re-streamed GDS with the same figures, also recorded at 00937b8. In the fifth pass (`runs/fifth_pass.rst`) an ECO stage on the top's routed database was written and run (55b9728, `make eco`): its repair on the extracted wires reached -10.7 ps of setup at SS, +10.1 ps of hold at FF and no pin over the slew limit, but the router laid the changed nets out far around their guides in the north channel, and the final stage read -1,853.7 ps on its database. The stage was taken off the way to the final database; the three levels' final databases were rebuilt from their route stages under make with the same figures, both partitions were signed off again on their re-streamed GDS with the same figures, and the top's full sign-off run was repeated on its rebuilt GDS with `--record` (SIGNOFF OPEN, 24 passed, every miss listed in `signoff/pending`; `runs/signoff.csv` unchanged). In the sixth pass (`runs/sixth_pass.rst`, flow of 4e0eb3d) the top's route stage was run again under make with seven detailed-route passes instead of three: the router left 6,542 violations instead of 16,244, and the top's full sign-off run on the new GDS, recorded with `--record` at ce8d3fc, read 2,389 router shorts (4,175), 124 LVS shorts (439) and the same timing within a few picoseconds. A trial that kept the first global route's guides for the nets that the last repair left alone was not taken into the flow. In the seventh pass (`runs/seventh_pass.rst`, flow of 0019211) the top's ECO stage was put on the way to the final database, cut down to a hold repair and a slew repair of the nets to the clock gates' SE pins on the extracted routes, and the final stage now undoes threshold swaps that take hold below zero; the GDS of every level is streamed without write times. Both partitions were signed off again in full on their re-streamed GDS (SIGNOFF PASS, same figures), and the top's full sign-off run, recorded with `--record` at 06ee275, passes hold at every corner (+0.05 ps at FF) and reads 225 slew pins (340 before), with setup at SS as before and more router leftovers (7,181 against 6,542). A clean build (`make signoff` in a fresh clone) was started in the seventh pass. In the eighth pass (`runs/eighth_pass.rst`) it went on through the top's route stage, and its ECO stage then stopped on a pin that the router found without access point (DRT-1231). ce23a55 makes the ECO stage route that pin's net again, and the build went on from there through the final stage and GDS to the end of `make signoff`. Both partitions signed off again (SIGNOFF PASS, the same figures). The top's run is SIGNOFF OPEN with the seventh pass's five open checks: -169.5 ps of setup at SS (-156.0 before), hold +0.3 ps at FF, 2,607 router shorts, 225 LVS shorts and 16 DRC rule items. Flat timing, the target check and the project's other steps gave the seventh pass's results within a few picoseconds (scan shift, kept-net and four-state checks passed). The eighth pass also mended the top's grid at the die's north edge, the cause of the V7.M7.EN.1 markers, on a scratch grid stage (a637a97); that change is held back (d8f8aaa) until the clean build has ended. A 320 ps slew limit in the partitions' views was tried from the top's grid stage to its global route and taken out again (a00893a). The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
+Every level was synthesized from the RTL of 7ea2ece (the assertion guard). In the third pass (`runs/third_pass.rst`, flow of 5c3bfa7) the signature partition was rebuilt from its clock tree, with its profile macros clocked from the tree's root through a feed buffer, and signed off (SIGNOFF PASS, recorded in `runs/signoff.csv` at 9d56922). The bank was run again through make after each flow change and came out byte-identical to its second pass, signed off at 433240b. The top was rebuilt from its floorplan on the doubled M7 grid in the project's own build, with the bank's second-pass views and the signature partition's first-pass views through detailed routing, and its final stage by hand on the signature partition's new views; its full sign-off run is recorded at e1ce976. In the fourth pass (`runs/fourth_pass.rst`, flow of 3a23a5d) the top was rebuilt under make from its clock tree on both partitions' current views, with its tree balanced on a global route of its own and a repair on the route stage's fresh routes; its full sign-off run is recorded at 00937b8. The bank and the signature partition were rebuilt byte for byte and signed off again on their re-streamed GDS with the same figures, also recorded at 00937b8. In the fifth pass (`runs/fifth_pass.rst`) an ECO stage on the top's routed database was written and run (55b9728, `make eco`): its repair on the extracted wires reached -10.7 ps of setup at SS, +10.1 ps of hold at FF and no pin over the slew limit, but the router laid the changed nets out far around their guides in the north channel, and the final stage read -1,853.7 ps on its database. The stage was taken off the way to the final database; the three levels' final databases were rebuilt from their route stages under make with the same figures, both partitions were signed off again on their re-streamed GDS with the same figures, and the top's full sign-off run was repeated on its rebuilt GDS with `--record` (SIGNOFF OPEN, 24 passed, every miss listed in `signoff/pending`; `runs/signoff.csv` unchanged). In the sixth pass (`runs/sixth_pass.rst`, flow of 4e0eb3d) the top's route stage was run again under make with seven detailed-route passes instead of three: the router left 6,542 violations instead of 16,244, and the top's full sign-off run on the new GDS, recorded with `--record` at ce8d3fc, read 2,389 router shorts (4,175), 124 LVS shorts (439) and the same timing within a few picoseconds. A trial that kept the first global route's guides for the nets that the last repair left alone was not taken into the flow. In the seventh pass (`runs/seventh_pass.rst`, flow of 0019211) the top's ECO stage was put on the way to the final database, cut down to a hold repair and a slew repair of the nets to the clock gates' SE pins on the extracted routes, and the final stage now undoes threshold swaps that take hold below zero; the GDS of every level is streamed without write times. Both partitions were signed off again in full on their re-streamed GDS (SIGNOFF PASS, same figures), and the top's full sign-off run, recorded with `--record` at 06ee275, passes hold at every corner (+0.05 ps at FF) and reads 225 slew pins (340 before), with setup at SS as before and more router leftovers (7,181 against 6,542). A clean build (`make signoff` in a fresh clone) was started in the seventh pass. In the eighth pass (`runs/eighth_pass.rst`) it went on through the top's route stage, and its ECO stage then stopped on a pin that the router found without access point (DRT-1231). ce23a55 makes the ECO stage route that pin's net again, and the build went on from there through the final stage and GDS to the end of `make signoff`. Both partitions signed off again (SIGNOFF PASS, the same figures). The top's run is SIGNOFF OPEN with the seventh pass's five open checks: -169.5 ps of setup at SS (-156.0 before), hold +0.3 ps at FF, 2,607 router shorts, 225 LVS shorts and 16 DRC rule items. Flat timing, the target check and the project's other steps gave the seventh pass's results within a few picoseconds (scan shift, kept-net and four-state checks passed). The eighth pass also mended the top's grid at the die's north edge, the cause of the V7.M7.EN.1 markers, on a scratch grid stage (a637a97); that change was held back (d8f8aaa) so that the clean build would not rerun its top, and is not yet in the flow again. A 320 ps slew limit in the partitions' views was tried from the top's grid stage to its global route and taken out again (a00893a). The SRAM timing views are typical only, so every figure on a path through a macro is an estimate.
 
 Bank partition (`ddf_bank`), full sign-off run of the second pass (repeated in the third, fourth, fifth and seventh passes, and in the eighth pass's clean build, with the same figures): SIGNOFF PASS, 27 checks passed.
 
@@ -104,7 +104,7 @@ Closed:
 Open. Misses of a sign-off run stand in `signoff/pending` with their figures (the project's own checks list theirs under keys without a colon). Neither partition has a sign-off miss left.
 - The top's ECO stage stops when the router finds a pin without access point (DRT-1231), as it did in the clean build on a net that the stage had not changed. Since ce23a55 it writes that pin's net to a file and stops, and make runs the repair step again, up to four times, with that net's wires destroyed too. In the clean build the second run took `net5255` along and routed through (7,418 violations). The net's pin had no moved neighbour, and why the router found no access point there was not read.
 - Top ECO stage (`flow/eco.tcl`), on the way to the final database since the seventh pass, repairs only hold and the slew of the nets to the clock gates' SE pins. The fifth pass's version, which also repaired slew on every net, resized drivers and repaired setup, reached -10.7 ps of setup at SS on its estimates, but its 2,664 changed nets came out far around their guides in the north channel and the final stage read -1,853.7 ps (`runs/fifth_pass.rst`). The seventh pass's SE-net repair took the sign-off slew misses from 340 to 225, but its rerouted nets added 213 router violations; the rest of the slew misses are data nets laid out around the full channels, whose drivers a repair on estimated wires judges as met (the fifth pass cleared 67 such pins with a buffer halfway along their 26 nets).
-- The top's router leftovers: 7,181 after the route stage's seven passes and the ECO stage's three (seventh pass), of which 3,121 lie at the crossing of the central channels and 2,531 north-east of the signature partition, where the north channel meets the channel beside bank 0 (sixth pass, before the ECO stage: 2,942 and 2,486 of 6,542). Both places are filled wall to wall on M2 to M6, while M7 carried 1.1% of the top's wire in the seventh pass's run; the top's global route holds nothing back on any layer, so it reads no overflow there. The seventh pass's DRC run lists a rule item that the sixth pass's did not, V7.M7.EN.1, from the top's power grid rather than the router: its markers (118, all at y 123.86 um, x 90 to 95 um, inside one drawn window) sit on the power grid's V7 vias where the M7 VSS lines (32 nm wide, 1.344 um apart) end flush with the M8 VSS strap along the die's north edge (both end at y 123.880 um), so the vias there have no M7 enclosure on either pair of sides; the grid is unchanged since the sixth pass, whose run did not list the item, so its windows cannot have covered this spot. The eighth pass read the grid stage's database: pdngen trims the M7 VSS straps at the northmost M8 VSS strap, whose via arrays keep 4 nm of M7 past their top cut against 11 nm, along the whole edge. a637a97 draws the M7 straps to the die's edges (`-extend_to_boundary`). A scratch grid stage with it drew every strap from y 0 to 125.280 um, passed the stage's own checks and wrote the same bump feed points. d8f8aaa holds the change back until the clean build has ended; the top's next rebuild takes it from its grid stage.
+- The top's router leftovers: 7,181 after the route stage's seven passes and the ECO stage's three (seventh pass), of which 3,121 lie at the crossing of the central channels and 2,531 north-east of the signature partition, where the north channel meets the channel beside bank 0 (sixth pass, before the ECO stage: 2,942 and 2,486 of 6,542). Both places are filled wall to wall on M2 to M6, while M7 carried 1.1% of the top's wire in the seventh pass's run; the top's global route holds nothing back on any layer, so it reads no overflow there. The seventh pass's DRC run lists a rule item that the sixth pass's did not, V7.M7.EN.1, from the top's power grid rather than the router: its markers (118, all at y 123.86 um, x 90 to 95 um, inside one drawn window) sit on the power grid's V7 vias where the M7 VSS lines (32 nm wide, 1.344 um apart) end flush with the M8 VSS strap along the die's north edge (both end at y 123.880 um), so the vias there have no M7 enclosure on either pair of sides; the grid is unchanged since the sixth pass, whose run did not list the item, so its windows cannot have covered this spot. The eighth pass read the grid stage's database: pdngen trims the M7 VSS straps at the northmost M8 VSS strap, whose via arrays keep 4 nm of M7 past their top cut against 11 nm, along the whole edge. a637a97 draws the M7 straps to the die's edges (`-extend_to_boundary`). A scratch grid stage with it drew every strap from y 0 to 125.280 um, passed the stage's own checks and wrote the same bump feed points. d8f8aaa held the change back during the clean build, which has now ended; the flow still draws the old grid, and the top's next rebuild is to take a637a97's script back from its grid stage.
 - Top timing: after the tree -111.7 ps of setup and -27.5 ps of hold at FF on the tree's global routes; on the global-route stage's routes after repair -15.0 and -39.2 ps; on the route stage's fresh routes -301.3 and -56.5 ps, after the last repair on them -51.3 and -37.8 ps, and on the global route after that -308.7 and -30.3 ps; at sign-off -153.1 ps (SS) and -34.9 ps in the fourth pass, -155.7 ps and -33.4 ps in the sixth (seven router passes), -156.0 ps and +0.05 ps in the seventh (ECO stage). A sixth-pass trial that kept the first route's guides for the nets that the repair left alone read -376.7 ps at SS after the final stage's swaps and left 19,000 router violations, so it was not taken. The tree's trunk nets are detoured on every global route (the partition clock net 348.3 um for 138.0 um of half-perimeter), so the clock's mean arrival moved 58 ps between the route stage's two routes, and a repair made on one route is partly lost on the next. The worst setup path ends on a stash clock-gate copy's enable, whose clock pin is reached 157 ps before the launching register's, and the worst slew pins sit behind `req_entry[77]`, whose output drives 86.3 fF on a net laid out by the last global route after the repair.
 - Top hold at FF passes by 0.05 ps in the seventh pass's run: the final stage undoes swaps only where hold falls below zero, so the swaps spend the ECO stage's 10 ps margin. Flat, hold at FF fails by 5.5 ps on the signature partition's header port paths (below).
 - Target check (seventh pass): the bank's final utilization is 56.1% against 52% +-2 (48.5% at placement), and the spares take 2.41% (bank) and 2.11% (top) of the cell area against 2.5 to 3.5%.
