@@ -704,8 +704,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
 unset_disable_timing $scan_inputs
 
 # TIMING REPAIR
-# As in the partitions: setup at SS without SLVT first, hold at every
-# loaded corner with 10 ps in hand for the flat run.
+# Slew and capacitance first, on the tree route: on the eleventh pass's
+# tree route 1,100 pins were over the 320 ps slew limit (up to 2.56 ns, on
+# broadcast nets to the stash and the banks), placement having repaired
+# on estimates, and the setup repair that started from there did not end
+# in 100 minutes. Then, as in the partitions: setup at SS without SLVT
+# first, hold at every loaded corner with 10 ps in hand for the flat run.
+repair_design -slew_margin 20 -cap_margin 20
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 repair_timing -setup -repair_tns 100

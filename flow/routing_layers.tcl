@@ -22,11 +22,18 @@ if {$level in {ddf_sig ddf_bank}} {
 # The top's channels are rows of cells whose pins take most of M2 and much
 # of M3, and with nothing held back the eighth pass's global route showed
 # no overflow where its detailed route then left 7,418 violations, 1,618 of
-# them M2 shorts. Its global route is held to what pin access leaves.
+# them M2 shorts. Its global route is held back further on M2 and M3.
+# With 0.50 on M2, 0.30 on M3 and 0.10 above, the tree route overflowed by
+# 815 after 30 rounds, and nets took the south edge or crossed the banks in
+# cells of no horizontal capacity to get past the central channel, where
+# every bank's pins sit (a 79 um net took 589 um of route, a 47 um clock
+# net 529 um), and setup read -1.36 ns at SS on those routes. A global
+# route of the same placed top with 0.30, 0.20 and 0.05 ended with no
+# overflow after 12 rounds and 418,617 um of wire.
 if {$level == "ddf_top"} {
-  set_global_routing_layer_adjustment M2 0.50
-  set_global_routing_layer_adjustment M3 0.30
-  set_global_routing_layer_adjustment M4-M7 0.10
+  set_global_routing_layer_adjustment M2 0.30
+  set_global_routing_layer_adjustment M3 0.20
+  set_global_routing_layer_adjustment M4-M7 0.05
 }
 
 # The top's clock nets may use M4 as well. On M5 to M7 their horizontal
