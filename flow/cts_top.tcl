@@ -225,6 +225,18 @@ while {[llength [input_pins $register_root]] == 1} {
 puts "register trees below [$register_root getName]: [llength [input_pins $register_root]] loads"
 estimate_parasitics -placement
 
+# TRUNK BUFFER NAMES
+# insert_buffer gives a buffer and its net the same name, and the SPEF
+# reader then took the net's nodes (clock_root6312:90) for pins of the
+# buffer and dropped them, so the trunk's two buffers are renamed for the
+# extraction below. That is done here, before the router first reads the
+# design for pin access: renamed after the trunk's detailed route, the
+# router still held the old names, and the setup repair stopped in a
+# parasitic update ([ERROR DRT-0297] inst partition_clock6313 not found in
+# db); renamed after pin access, the detailed route itself stopped so.
+$root_buffer rename clock_root_buffer
+$trunk_buffer rename partition_clock_buffer
+
 # TREE TIMED ON GLOBAL ROUTES
 # On placement estimates the tree builder's two trees looked balanced, but
 # on a global route of the same tree the registers behind clock gates came
@@ -417,14 +429,11 @@ proc pin_arrival {pin property} {
 # tap's input are taken from them; the estimates are then made again, and
 # every later arrival at a partition pin or at the registers is moved by
 # the difference at its tap's or the head's input. Nothing changes on the
-# trunk after this point. The buffers are renamed first: insert_buffer
-# gives a buffer and its net the same name, and the SPEF reader then took
-# the net's nodes (clock_root6312:90) for pins of the buffer and dropped
-# them. A bank trial that read the global router's guides back for every
+# trunk after this point. The trunk's buffers were renamed before pin
+# access (above), so that the SPEF reader can tell them from their
+# nets. A bank trial that read the global router's guides back for every
 # net left 1,361 drivers partly without parasitics, so the guides are not
 # used for this.
-$root_buffer rename clock_root_buffer
-$trunk_buffer rename partition_clock_buffer
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef -nets [lmap net $trunk_nets {$net getName}] $build_dir/5_cts_trunk.spef
 set trunk_inputs [list [$head_buffer findITerm A] {*}[lmap tap $tap_buffers {$tap findITerm A}]]
