@@ -129,4 +129,12 @@ top tree, tenth pass, first  ddf_top  clock tree         stopped                
 top tree, lead 20 ps         ddf_top  clock tree         -1,459.5                   1,841                           tenth_pass.rst
 top tree, clock from M4      ddf_top  clock tree         stopped                    1,295                           tenth_pass.rst
 top tree, pin access on core ddf_top  clock tree         stopped                    170                             tenth_pass.rst
+top tree, trunk first        ddf_top  clock tree         -1,219.2 -991,373.0        815                             eleventh_pass.rst
+top GR, M2 0.50 M3 0.30      ddf_top  global route       -854.0   -387,830.3        127                             twelfth_pass.rst
+top GR, M2 0.30 M3 0.20      ddf_top  global route       -504.7   -70,104.0         0                               twelfth_pass.rst
+top GR, M2-M3 0.15           ddf_top  global route       -582.8   -64,202.7         0                               twelfth_pass.rst
+top tree, renamed after DR   ddf_top  clock tree         stopped                    0                               twelfth_pass.rst
+top tree, renamed in access  ddf_top  clock tree         stopped                                                    twelfth_pass.rst
+top tree, twelfth pass       ddf_top  clock tree         -150.1   -82,212.5  -104.7 0                               twelfth_pass.rst
+top global, trunk re-routed  ddf_top  global route       -1,110.3 -752,440.4 -330.8 0                               twelfth_pass.rst
 ============================ ======== ================== ======== ========== ====== ======== ======== ============= ===============================

@@ -8,7 +8,9 @@ The picture is the routed bank partition (four table macros along the north edge
 
 ## Targets and results
 
-The eleventh pass (`runs/eleventh_pass.rst`) rebuilt every level under plain make from an empty build folder. Both partitions signed off again (SIGNOFF PASS; the bank on its new 175-row outline, recorded at cf18a38, with its target check now passing). The top's static drop is now fed at the bumps in both top sign-off configurations, and its grid was widened for that feed (scratch solve at the partitions' pins: 1.46% VDD and 1.27% VSS, against 2.75% and 2.14% on the old grid; the top's own cells not included). A top wire on a reserved M7 track stops the final stage and revision B's respin, and `make signoff` builds and signs off revision B. The top's clock trunk is routed alone, globally and in detail, ahead of the signal nets and kept (0 violations; 243 um of global route for the two trunk nets, against 833 um amid the signal nets in the tenth pass), and the tree stage then balanced every partition's pin to its lead within tolerance, where the tenth pass's stopped at bank 0's tap. Its tree route still overflowed by 815 (170 in the tenth pass), setup read -1,219.2 ps at SS before the stage's repair, and the stage's first setup repair (2,787 endpoints) was stopped after about 100 minutes without having finished, so `make` has not yet built the top past its tree stage on this flow. No top final database exists at this commit, so the top's tables below are still those of the seventh and eighth passes, on the RTL and flow before 924b928 and the old grid.
+The twelfth pass (`runs/twelfth_pass.rst`) found why the top's tree route overflowed: all four banks' pins face the central channel, and with M2 50%, M3 30% and 10% above held back that channel had too little horizontal capacity, so the router sent nets round by the edge channels and across the banks (a 79 um net took 589 um of route), and setup read -1.36 ns at SS on those routes. The top now holds back M2 30%, M3 20% and 5% above (59b5d8b): a scratch global route of the placed top then ended with no overflow after 12 rounds (127 after 30 before, 418,617 um of wire against 467,704), and the tree stage's own tree route had none. The tree stage now repairs slew and capacitance before setup, and renames its trunk buffers before the router first reads the design (85b4eee). Under make it then wrote its database for the first time since the eighth pass: setup -150.1 ps at SS, hold -104.7 ps at FF and 128 pins over the slew limit. Its hold repair inserted 35 buffers for 5,259 endpoints in about 50 minutes, since each buffer makes the estimator route its nets again globally, and the hold misses come from the gated tree's top nets, whose wire delay (up to 156 ps a net at FF) the free branch's padding buffers match at SS only. The global-route stage then ran on that database and was stopped at the start of its setup repair: the tree stage's database holds no wired net, where the tree route's kept database holds the wires of both trunk nets, so a later step of the stage drops the trunk's detailed route (which one was not found). The global stage's fresh route then routed the trunk again, and on those routes the registers' mean insertion at SS read 931.4 ps against 775.3 ps, a tap's input 706.2 ps of slew at TT, setup -1,110.3 ps at SS and hold -330.8 ps at FF. No top final database exists at this commit, so the top's tables below are still those of the seventh and eighth passes, on the RTL and flow before 924b928 and the old grid, and the top's drop from the bumps is still unmeasured by sign-off.
+
+The eleventh pass (`runs/eleventh_pass.rst`) rebuilt every level under plain make from an empty build folder. Both partitions signed off again (SIGNOFF PASS; the bank on its new 175-row outline, recorded at cf18a38, with its target check now passing). The top's static drop is now fed at the bumps in both top sign-off configurations, and its grid was widened for that feed (scratch solve at the partitions' pins: 1.46% VDD and 1.27% VSS, against 2.75% and 2.14% on the old grid; the top's own cells not included). A top wire on a reserved M7 track stops the final stage and revision B's respin, and `make signoff` builds and signs off revision B. The top's clock trunk is routed alone, globally and in detail, ahead of the signal nets and kept (0 violations; 243 um of global route for the two trunk nets, against 833 um amid the signal nets in the tenth pass), and the tree stage then balanced every partition's pin to its lead within tolerance, where the tenth pass's stopped at bank 0's tap. Its tree route overflowed by 815, and its first setup repair did not end (the twelfth pass found both causes, below).
 
 The tenth pass (`runs/tenth_pass.rst`, flow of 7a6d9a0) found why the top's global route overflowed over the west banks: this OpenROAD's global router counts no M7 over a hardened block, though the partitions' abstracts stop at M6 (196,334 M7 resources on the placed top, 571,206 with the partitions read as core cells). Every global route and pin-access step of the top now reads the partitions as core cells (be74879, 7a6d9a0), and a scratch global route of the ninth pass's placed top then ended with 0 overflow under the held-back capacities (457,144 um of wire, M7 9.5% used), where it had overflowed by 6,047. The top's tree stage was run four times under make on that placement: its tree route's overflow went from 1,841 to 170, but the last run stopped at bank 0's clock tap, whose pin came about 185 ps later than the taps were built for, since the partition clock trunk took 833 um of route for a 138 um span. At the tenth pass's commits `make` therefore did not build the top past its tree (routed alone in a scratch session, the trunk took 163 um of guides). A fourth trial of the units in their channel sections (seeds left free) converged, and the placer took every unit back to where the free placement had put it.
 
@@ -85,7 +87,7 @@ Whole design:
 
 ## Status
 
-The design is not signed off. The RTL is frozen at 7ea2ece (declared in the specification, "RTL freeze"): a later RTL change needs a reason from a report, a review or a failing test. Both partitions are signed off on their eleventh-pass layouts, rebuilt under plain make (bank on 175 rows, recorded at cf18a38; the signature partition within 2% of its third-pass record); before that they stood on their ninth-pass layouts (bank recorded at 2bbc2b3), and before that the bank stood on its second-pass layout (433240b) and the signature partition on its third-pass layout (9d56922). The top was rebuilt from its clock tree in the fourth pass, from its route stage in the sixth (seven detailed-route passes) and from its ECO stage in the seventh; its sign-off run of the seventh pass stays open on setup at SS (-156.0 ps; TT and FF pass), slew (225 pins at SS), two capacitance drivers and the router's leftovers (7,181 violations, 2,646 shorts, 204 LVS shorts, 17 DRC rule items); its hold (+0.05 ps at FF), output hold, IR drop (1.58%), port skew (28.4 ps), clock-pin slew, port buffers, crossings and levels pass. A `make signoff` from a fresh clone, started in the seventh pass, stopped in the eighth at the top's ECO stage on a router error (DRT-1231), which ce23a55 handles; resumed with it, the build reached GDS and ran every sign-off step (`runs/eighth_pass.rst`, The clean build). In the ninth pass the top, rebuilt on the new RTL and partitions with a global-route capacity held back for pin access, stopped in its tree stage (global-route overflow 11,441; `runs/ninth_pass.rst`). In the eleventh pass the whole design was rebuilt under plain make: both partitions signed off again, and the top, on a grid sized for the bump feed and with its clock trunk routed first, got through the trunk route and the partition balancing of its tree stage (`runs/eleventh_pass.rst`). Its first setup repair was stopped after about 100 minutes without having finished; no top final database exists at this commit.
+The design is not signed off. The RTL is frozen at 7ea2ece (declared in the specification, "RTL freeze"): a later RTL change needs a reason from a report, a review or a failing test. Both partitions are signed off on their eleventh-pass layouts, rebuilt under plain make (bank on 175 rows, recorded at cf18a38; the signature partition within 2% of its third-pass record); before that they stood on their ninth-pass layouts (bank recorded at 2bbc2b3), and before that the bank stood on its second-pass layout (433240b) and the signature partition on its third-pass layout (9d56922). The top was rebuilt from its clock tree in the fourth pass, from its route stage in the sixth (seven detailed-route passes) and from its ECO stage in the seventh; its sign-off run of the seventh pass stays open on setup at SS (-156.0 ps; TT and FF pass), slew (225 pins at SS), two capacitance drivers and the router's leftovers (7,181 violations, 2,646 shorts, 204 LVS shorts, 17 DRC rule items); its hold (+0.05 ps at FF), output hold, IR drop (1.58%), port skew (28.4 ps), clock-pin slew, port buffers, crossings and levels pass. A `make signoff` from a fresh clone, started in the seventh pass, stopped in the eighth at the top's ECO stage on a router error (DRT-1231), which ce23a55 handles; resumed with it, the build reached GDS and ran every sign-off step (`runs/eighth_pass.rst`, The clean build). In the ninth pass the top, rebuilt on the new RTL and partitions with a global-route capacity held back for pin access, stopped in its tree stage (global-route overflow 11,441; `runs/ninth_pass.rst`). In the eleventh pass the whole design was rebuilt under plain make: both partitions signed off again, and the top, on a grid sized for the bump feed and with its clock trunk routed first, got through the trunk route and the partition balancing of its tree stage (`runs/eleventh_pass.rst`). Its first setup repair was stopped after about 100 minutes without having finished. In the twelfth pass the tree stage wrote its database under make (setup -150.1 ps at SS, hold -104.7 ps at FF; `runs/twelfth_pass.rst`); its global-route stage was stopped at the start of its setup repair, since the tree stage's database had lost the trunk's wires and the fresh route took the trunk round again (setup -1,110.3 ps at SS on those routes). No top final database exists at this commit.
 
 RTL changes after the freeze, each with its report as the reason (`runs/ninth_pass.rst`, RTL changes): the stash's lowest free entry is registered a cycle ahead (355 of the eighth pass's 507 setup misses at SS ran through its priority), and each bank takes the age limit from its own register copy (flat timing's worst path at SS ran through the single register's 88.9 fF net). RTL changes from the first full pass's reports: none was made before the freeze. The reports read were these. The worst setup path at sign-off ends on a stash clock-gate copy's enable whose clock pin is reached 157 ps before the launching register's, a matter of the clock tree rather than of the path's ten cells. The flat worst path at SS and TT is a configuration register (`age_snapshot_limit[1]`) driven to all four banks by one inverter over 88.9 fF, a wire and buffering matter of the top. Hold now passes at the top after the ECO stage's hold buffers. The router's leftovers sit at the central crossing and north-east of the signature partition; whether the RTL's structure (one decision driving the issue registers of all four banks) should change for that congestion was not tried, and a change for it would now need that report as its reason. The eighth pass counted the seventh pass's 507 setup misses at SS by startpoint: 355 start at one register, `u_decision.to_stash7`, the stash's insert. That register reaches 105 clock-gate copy enables and 250 entry registers through the lowest-free-entry priority (`runs/eighth_pass.rst`, Where the top's setup misses start). This count is the report for an RTL change after the freeze, such as the lowest free entry registered a cycle ahead. No such change was made.
 
@@ -109,6 +111,7 @@ Closed:
 - The eleventh pass built every level under plain make from an empty build folder: both partitions to GDS and sign-off, and the top from synthesis on their views, with no stamp held back (`make -o`).
 - Top port skew: 28.4 ps at SS against 42 ps in the seventh pass's run (28.2 ps in the sixth), and output hold passes there.
 - Top hold: the ECO stage repairs hold on the extracted routes of the routed top (649 buffers in the seventh pass), and the final stage undoes threshold swaps that take hold below zero. Hold passes at every corner and mode in the seventh pass's run (+11.6 / +8.0 / +0.05 ps at SS / TT / FF), where the sixth pass's read -33.4 ps.
+- The top's tree stage builds its database under make (twelfth pass, `runs/twelfth_pass.rst`): its tree route has no overflow under the top's hold-back (M2 30%, M3 20%, 5% above), slew and capacitance are repaired on the tree route before setup, and the trunk's buffers are renamed before the router first reads the design. Its timing is open (below).
 - The top's global routes and pin access read the partitions as core cells (`route_globally` and `as_core_cells` in `flow/routing_layers.tcl`), so the router counts M7 over them: the ninth pass's placed top then routed globally with 0 overflow in a scratch run under the held-back capacities, against 6,047 (`runs/tenth_pass.rst`).
 - Each level's OpenROAD runs take a thread count of their own (bank 4, signature partition 6, top 10), and GDS are streamed without write times. In a fresh clone, `make signoff` repeated both partitions' final DEF, netlists, views and GDS byte for byte, and the top's synthesized netlist, floorplan database and placement DEF.
 - The top's tree is balanced on a global route of its own: the free registers' branch is delayed at its head until it meets the gated registers' mean (519.2 and 524.5 ps at SS, where the third pass's tree script left them 146 ps apart on global routes of the same placement, in a scratch run). Hold at sign-off went from -116.5 to -34.9 ps and setup at SS from -338.6 to -153.1 ps in the fourth pass (third pass's run against the fourth's).
@@ -125,14 +128,14 @@ Open. Misses of a sign-off run stand in `signoff/pending` with their figures (th
 - Top timing: after the tree -111.7 ps of setup and -27.5 ps of hold at FF on the tree's global routes; on the global-route stage's routes after repair -15.0 and -39.2 ps; on the route stage's fresh routes -301.3 and -56.5 ps, after the last repair on them -51.3 and -37.8 ps, and on the global route after that -308.7 and -30.3 ps; at sign-off -153.1 ps (SS) and -34.9 ps in the fourth pass, -155.7 ps and -33.4 ps in the sixth (seven router passes), -156.0 ps and +0.05 ps in the seventh (ECO stage). A sixth-pass trial that kept the first route's guides for the nets that the repair left alone read -376.7 ps at SS after the final stage's swaps and left 19,000 router violations, so it was not taken. The tree's trunk nets are detoured on every global route (the partition clock net 348.3 um for 138.0 um of half-perimeter), so the clock's mean arrival moved 58 ps between the route stage's two routes, and a repair made on one route is partly lost on the next. The worst setup path ends on a stash clock-gate copy's enable, whose clock pin is reached 157 ps before the launching register's, and the worst slew pins sit behind `req_entry[77]`, whose output drives 86.3 fF on a net laid out by the last global route after the repair.
 - Top hold at FF passes by 0.05 ps in the seventh pass's run: the final stage undoes swaps only where hold falls below zero, so the swaps spend the ECO stage's 10 ps margin. Flat, hold at FF fails by 5.5 ps on the signature partition's header port paths (below).
 - Target check: the top's spares stand at the eighth pass's 2.11% until a top is built on the new sizing.
-- The top's channels under a realistic global-route capacity (M2 50%, M3 30% and 10% above held back for pin access): the ninth pass's tree stage routed with 11,441 overflow (M3 5,621, M2 2,531; M7 5% used) and 612,846 um of wire, and stopped on the signature partition's clock tap. Most of that overflow came from the global router counting no M7 over the partitions; with the partitions read as core cells in the top's global routes and pin access (tenth pass, `runs/tenth_pass.rst`), the placed top routed globally with 0 overflow in a scratch run, and the tree stage's own route overflowed by 170 with 560,534 um of wire. In the tenth pass the tree stage stopped at bank 0's clock tap (1.7 ps of lead against 186.7 ps), since the partition clock trunk took 833 um of route for a 138 um span. Since the eleventh pass the trunk is routed alone ahead of the signal nets and kept (243 um of global route for both trunk nets), and every partition pin was balanced to its lead; but the tree route after it overflowed by 815 (682 on M6, nearly all in routing cells of no horizontal capacity over the banks, where channel nets were sent across a bank; 170 in the tenth pass), and why it rose was not found: finding the partitions' pin access again as core cells after the trunk's detailed route did not change it. After the tree, the worst setup path before repair read -1,484.6 ps on a 97.3 fF net from `req_entry[39]` to the stash's entries, which lie along the whole north edge channel. The top's cells lie evenly over every channel (`runs/ninth_pass_place.png`). Three scratch placements with the units held to their planned channel sections failed in the placer (`runs/ninth_pass.rst`), and a fourth with the units seeded there and left free converged with every unit back where the free placement put it (`runs/tenth_pass.rst`), so the sections are not in the flow. Whether pin access found on core cells places every partition pin in the channel's routing cell was checked only for three header pins.
+- The top's channels and its tree. The top's global routes hold back M2 30%, M3 20% and 5% above for pin access, and read the partitions as core cells so that the router counts M7 over them (`flow/routing_layers.tcl`). With M2 50%, M3 30% and 10% above, the tree route overflowed by 815 in the eleventh pass, because every bank's 199 pins sit on the edge that faces the central channel and that channel ran out of horizontal capacity (`runs/twelfth_pass.rst`); whether the lighter hold-back leaves the detailed router more M2 shorts than the eighth pass's 1,618 has not been seen, since no top has been routed in detail since. The trunk is routed alone ahead of the signal nets and kept (243 um of global route for both trunk nets). In the twelfth pass's tree stage the registers' mean insertion came out at 775.3 ps at SS with 311.6 ps of skew, the partition pins took 17 to 19 delay buffers each to lead the flops by their partitions' insertion, and hold at FF read -104.7 ps on paths from the free branch into registers behind clock gates: the gated tree's top nets are long wires (`clkbuf_0_clk` 51.3 fF, 155.9 ps of wire delay at FF), and the free branch is balanced to them at SS with ten BUFx12, which are fast at FF. The stage's hold repair made 35 buffers in about 50 minutes, each one routing its nets again globally; on placement estimates the same repair took under two minutes in a scratch session on the tree route's database, but hold read -270.8 ps on that route's estimates after it, so that does not serve the routed tree. After placement the worst setup paths run over long nets to the stash's entries, which lie along the whole north edge channel; the top's cells lie evenly over every channel (`runs/ninth_pass_place.png`), and the units' planned channel sections are not in the flow (three scratch placements with them held there failed in the placer, a fourth seeded there converged back to the free placement; `runs/ninth_pass.rst`, `runs/tenth_pass.rst`). Whether pin access found on core cells places every partition pin in the channel's routing cell was checked only for three header pins.
 - Flat timing of the whole hierarchy (`flat_timing` in `signoff/pending`) on the seventh pass's GDS set: setup -332.0 / -137.4 / +8.4 ps and hold +11.6 / +2.1 / -5.5 ps at SS / TT / FF; on the clean build's, -338.6 / -143.1 / +3.3 and +12.3 / +0.7 / -6.1 ps, on the same paths. The worst setup path at SS and TT runs from the top's `age_snapshot_limit[1]` into the banks' `t1_limit[1]`: one inverter drives the value to all four banks over 88.9 fF, and its wire reaches bank 2's hold cell at SS after 358.3 ps with 1,071 ps of slew, which takes the cell itself to 433.8 ps. The bank's view gives its input pins no slew limit and a scalar setup time, so the top's own run neither judges that slew nor lets it lengthen the path inside the bank: the top's nets into the partitions' pins need a slew limit of their own, in the views or in the top's constraints. In a scratch session on the final database, 30 of the partitions' 781 input pins were over 320 ps (up to 1,238 ps on the banks' `age_limit` pins). The signature partition's worst flat hold at FF (-5.5 ps) is a header port path (`hdr_data[125]` into `u_sig/beat0[125]`), against +6.4 ps in its own run (-17.0 ps in the sixth pass). The eighth pass tried two fixes (`runs/eighth_pass.rst`), and neither is in the flow:
   - A 320 ps limit on every input of the views. From the top's grid stage to its global route on 4 threads, the placement parted from the seventh pass's at its first timing-driven repair. The tree then read -172.7 ps of setup at SS against -111.7, and the global route after its repair -83.7 ps against -15.0, with port registers up to 89.3 ps after the mean. The change was taken out again (a00893a), since one sample cannot tell the limit's effect from the tree's spread.
   - The ECO stage's SE-net repair widened to the nets on partition pins over the limit (scratch). `repair_design` left the banks' `age_limit[12]` and `[13]` at 1,018 and 1,216 ps, with their drivers unchanged, as an earlier scratch run had. Why was not read.
 - `make signoff` from a clean checkout ran to its end over two sessions (`runs/seventh_pass.rst`, `runs/eighth_pass.rst`). Its clone followed the branch from af0cfa5 to ce23a55, and make reran what each commit changed. It has not been run from its first stage to its end in one go. On this machine the top's stages take about five hours on 10 threads (tree 70 minutes, global route 25, route 2 hours 32 minutes, ECO 27, final 6) after about one and a half for synthesis and the partitions, and the three levels' sign-off runs about one and a half more, so a clean run does not fit in one working session here.
 - Revision B is not signed off. Its patch, bench, respin stage and sign-off configuration are written. On a copy of the eighth pass's clean A build, the respin (55 minutes at 4 threads) reconnected 2 spare gates for the drop and a spare flop with 5 gates for STATUS bit 2, routed only the 18 changed nets, and its B passed signoff's frozen (9 of 9: placement, base layers, netlist, ports, pins, outline, clock tree) and equivalence (6 of 6) checks, the project's XOR of every layer below M1 (17 layers), and a scratch scan shift of all nine chains; setup and hold on the changed paths pass at SS and FF, and the whole design's slacks moved by under 1 ps; no B was built from a later A, since no top has been built past its tree since the ninth pass, and B's full sign-off run (now part of `make signoff`), its scan shift and release 1.0 are still to come. B loses 104 inserts per million at 90% occupancy in the RTL, against 2.6 in A (`doc/model.rst`).
 - The respin stage (`flow/revb.tcl`) repeats three pieces of the top's ECO and final stages (the pin-access retry, the extraction and write steps, and the net renames) instead of sharing them.
-- Weaknesses: in the top's tree stage, the tree route after the trunk's detailed route printed `EST-0026` (missing route to a pin) during its extra rounds until the message limit of 1,000 was reached, so whether any net was left without a route when the stage timed the tree cannot be read from the log. The scrubber's deadline is not proved against every traffic sequence. No directed case places a scrub or kick read exactly two cycles before a probe's write. The specification does not state when a chain takes and releases its stash claim, and no assertion holds that an entry is claimed by at most one chain. A configuration slot read ends a kick chain instead of repeating its step (rare, not measured). STASH_INS is checked only by an assertion. The flow's partition insertion (mean over its scan flops) and sign-off's clock latency figure differ, and which one the top should use is not settled. OpenROAD reads its script in blocks while it runs, so a flow script changed in place during a run breaks that run. The signature partition's tree stage inserts about 800 hold buffers before routing; which endpoints need them was read only in part (309 flop data pins and 14 scan inputs below zero before the repair, in a scratch run).
+- Weaknesses: in the top's tree stage, the tree route prints `EST-0026` (missing route to a pin) during its extra rounds until the message limit of 1,000 is reached; a scratch session that made the estimates from the eleventh pass's kept tree-route database found no such warning, so no net of that route was left without one, but the stage's own log cannot show it. The scrubber's deadline is not proved against every traffic sequence. No directed case places a scrub or kick read exactly two cycles before a probe's write. The specification does not state when a chain takes and releases its stash claim, and no assertion holds that an entry is claimed by at most one chain. A configuration slot read ends a kick chain instead of repeating its step (rare, not measured). STASH_INS is checked only by an assertion. The flow's partition insertion (mean over its scan flops) and sign-off's clock latency figure differ, and which one the top should use is not settled. OpenROAD reads its script in blocks while it runs, so a flow script changed in place during a run breaks that run. The signature partition's tree stage inserts about 800 hold buffers before routing; which endpoints need them was read only in part (309 flop data pins and 14 scan inputs below zero before the repair, in a scratch run).
 - The locked `cells` figures are twice the requirements' estimates (`size_limits` in `signoff/pending`).
 
 ## Building and testing
@@ -143,7 +146,7 @@ The test command is
 
     bash .ci/run
 
-which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict, hand-off, top wire-rule and bump feed-point checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` at commit 9d56922 in 885 s, at 181dd93 in 984 s, at 00937b8 in 962 s, at e413b6b in 924 s, at 55b9728 in 814 s, at dff69e4 in 819 s, at 4e0eb3d in 1,058 s, at ce8d3fc in 1,062 s, at 1dbdaeb in 925 s, at a00893a in 989 s, at ce23a55 in 871 s, at 3ec2df5 in 802 s, at e9e425c in 1,353 s at cefff1a in 1,369 s (top coverage 99.6% and 99.5%, mutants 27 of 30 and 18 of 20 on the ninth pass's RTL), and, with the two new steps (`top-wire-rules-case`, `power-sources-case`), `19 passed, 0 failed` at cf18a38 in 541 s on this pass's machine (the commits after it change the top's tree script and documents, which CI does not run), beside other runs; a run at da7996b failed the bank's placement check, which ae98c44 mended. Between e9e425c and cefff1a the commits changed revision B's sign-off configuration, the README, `runs/`, and the flow's global-route, pin-access and tree steps of the top, which CI does not run.
+which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict, hand-off, top wire-rule and bump feed-point checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` at commit 9d56922 in 885 s, at 181dd93 in 984 s, at 00937b8 in 962 s, at e413b6b in 924 s, at 55b9728 in 814 s, at dff69e4 in 819 s, at 4e0eb3d in 1,058 s, at ce8d3fc in 1,062 s, at 1dbdaeb in 925 s, at a00893a in 989 s, at ce23a55 in 871 s, at 3ec2df5 in 802 s, at e9e425c in 1,353 s at cefff1a in 1,369 s (top coverage 99.6% and 99.5%, mutants 27 of 30 and 18 of 20 on the ninth pass's RTL), and, with the two new steps (`top-wire-rules-case`, `power-sources-case`), `19 passed, 0 failed` at cf18a38 in 541 s and at 85b4eee in 816 s on this machine, beside other runs (the commits after 85b4eee change only documents); a run at da7996b failed the bank's placement check, which ae98c44 mended. Between e9e425c and cefff1a the commits changed revision B's sign-off configuration, the README, `runs/`, and the flow's global-route, pin-access and tree steps of the top, which CI does not run.
 
 Other targets:
 
