@@ -8,7 +8,7 @@ The picture is the routed bank partition (four table macros along the north edge
 
 ## Targets and results
 
-The twelfth pass (`runs/twelfth_pass.rst`) found why the top's tree route overflowed: all four banks' pins face the central channel, and with M2 50%, M3 30% and 10% above held back that channel had too little horizontal capacity, so the router sent nets round by the edge channels and across the banks (a 79 um net took 589 um of route), and setup read -1.36 ns at SS on those routes. The top now holds back M2 30%, M3 20% and 5% above (59b5d8b): a scratch global route of the placed top then ended with no overflow after 12 rounds (127 after 30 before, 418,617 um of wire against 467,704), and the tree stage's own tree route had none. The tree stage now repairs slew and capacitance before setup, and renames its trunk buffers before the router first reads the design (85b4eee). Under make it then wrote its database for the first time since the eighth pass: setup -150.1 ps at SS, hold -104.7 ps at FF and 128 pins over the slew limit. Its hold repair inserted 35 buffers for 5,259 endpoints in about 50 minutes, since each buffer makes the estimator route its nets again globally, and the hold misses come from the gated tree's top nets, whose wire delay (up to 156 ps a net at FF) the free branch's padding buffers match at SS only. The global-route stage then ran on that database and was stopped at the start of its setup repair: the tree stage's database holds no wired net, where the tree route's kept database holds the wires of both trunk nets, so a later step of the stage drops the trunk's detailed route (which one was not found). The global stage's fresh route then routed the trunk again, and on those routes the registers' mean insertion at SS read 931.4 ps against 775.3 ps, a tap's input 706.2 ps of slew at TT, setup -1,110.3 ps at SS and hold -330.8 ps at FF. No top final database exists at this commit, so the top's tables below are still those of the seventh and eighth passes, on the RTL and flow before 924b928 and the old grid, and the top's drop from the bumps is still unmeasured by sign-off.
+The twelfth pass (`runs/twelfth_pass.rst`) found why the top's tree route overflowed: all four banks' pins face the central channel, and with M2 50%, M3 30% and 10% above held back that channel had too little horizontal capacity, so the router sent nets round by the edge channels and across the banks (a 79 um net took 589 um of route), and setup read -1.36 ns at SS on those routes. The top now holds back M2 30%, M3 20% and 5% above (59b5d8b): a scratch global route of the placed top then ended with no overflow after 12 rounds (127 after 30 before, 418,617 um of wire against 467,704), and the tree stage's own tree route had none. The tree stage now repairs slew and capacitance before setup (59b5d8b), and renames its trunk buffers before the router first reads the design (85b4eee). Under make it then wrote its database for the first time since the eighth pass: setup -150.1 ps at SS, hold -104.7 ps at FF and 128 pins over the slew limit. Its hold repair inserted 35 buffers for 5,259 endpoints in about 50 minutes, since each buffer makes the estimator route its nets again globally, and the hold misses come from the gated tree's top nets, whose wire delay (up to 156 ps a net at FF) the free branch's padding buffers match at SS only. The global-route stage then ran on that database and was stopped at the start of its setup repair: the tree stage's database holds no wired net, where the tree route's kept database holds the wires of both trunk nets, so a later step of the stage drops the trunk's detailed route (which one was not found; in a scratch session on the kept tree-route database, estimates, extraction, legalization, a buffer insertion, `repair_design` and `global_connect` each left the wires in place). The global stage's fresh route then routed the trunk again, and on those routes the registers' mean insertion at SS read 931.4 ps against 775.3 ps, a tap's input 706.2 ps of slew at TT, setup -1,110.3 ps at SS and hold -330.8 ps at FF. No top final database exists at this commit, so the top's tables below are still those of the seventh and eighth passes, on the RTL and flow before 924b928 and the old grid, and the top's drop from the bumps is still unmeasured by sign-off.
 
 The eleventh pass (`runs/eleventh_pass.rst`) rebuilt every level under plain make from an empty build folder. Both partitions signed off again (SIGNOFF PASS; the bank on its new 175-row outline, recorded at cf18a38, with its target check now passing). The top's static drop is now fed at the bumps in both top sign-off configurations, and its grid was widened for that feed (scratch solve at the partitions' pins: 1.46% VDD and 1.27% VSS, against 2.75% and 2.14% on the old grid; the top's own cells not included). A top wire on a reserved M7 track stops the final stage and revision B's respin, and `make signoff` builds and signs off revision B. The top's clock trunk is routed alone, globally and in detail, ahead of the signal nets and kept (0 violations; 243 um of global route for the two trunk nets, against 833 um amid the signal nets in the tenth pass), and the tree stage then balanced every partition's pin to its lead within tolerance, where the tenth pass's stopped at bank 0's tap. Its tree route overflowed by 815, and its first setup repair did not end (the twelfth pass found both causes, below).
 
