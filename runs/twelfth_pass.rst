@@ -61,9 +61,9 @@ Global-route stage
 
 The global-route stage (``make build/ddf_top/6_global.odb``, 10 threads, from 04:13) routed the tree stage's database afresh with no overflow after 27 extra rounds (32.3% of the resources used) and then read, before its repair: setup -1,110.3 ps at SS (TNS -752.4 ns), hold -330.8 ps at FF, 310 pins over the slew limit and 3 over capacitance, the registers' insertion at SS 931.4 ps on average (775.3 ps in the tree stage's report) and the worst clock pin at TT ``u_bank2_clock_tap6316/A`` at 706.2 ps. Its ``repair_design`` inserted 181 buffers on 111 nets, after which setup read -454.8 ps on 2,953 endpoints; the stage was stopped at the start of its setup repair, once the cause below was seen, and no ``6_global.odb`` was written.
 
-A tap's input is on the partition trunk, which the tree stage had routed alone. Reading the three databases in a scratch session: the tree route's database of this pass's third run (``5_cts_tree_route.odb``) holds the wires of both trunk nets (``clock_root6312`` and ``partition_clock6313``), and the stage's final database (``5_cts.odb``) holds no wired net at all. So a step of the tree stage after its tree route drops the trunk's detailed route, the global-route stage's fresh route routes the trunk again, as the tenth pass's tree route did, and the trunk's estimates then come from that detour. Which step drops the wires was not found: between the tree route and the end of the stage come the balancing buffers, the trunk's extraction and SPEF read, the slew, setup and hold repairs, two legalizations and ``global_connect``, and the trunk's cells are fixed and its nets marked do-not-touch. A scratch session on this run's kept tree-route database made estimates from its guides, extracted it, legalized it, inserted a buffer on a leaf net, ran ``repair_design``, legalized again and ran ``global_connect``, and both trunk nets kept their wires after each step. In the stage itself the global router still holds the tree route and the detailed router its own copy of the design (the stage's parasitic updates called into the detailed router, as the ``DRT-0297`` stops showed), which a fresh session does not reproduce.
+A tap's input is on the partition trunk, which the tree stage had routed alone. Reading the three databases in a scratch session: the tree route's database of this pass's third run (``5_cts_tree_route.odb``) holds the wires of both trunk nets (``clock_root6312`` and ``partition_clock6313``), and the stage's final database (``5_cts.odb``) holds no wired net at all. So a step of the tree stage after its tree route drops the trunk's detailed route, the global-route stage's fresh route routes the trunk again, as the tenth pass's tree route did, and the trunk's estimates then come from that detour. Which step drops the wires was not found: between the tree route and the end of the stage come the balancing buffers, the trunk's extraction and SPEF read, the slew, setup and hold repairs, two legalizations and ``global_connect``, and the trunk's cells are fixed and its nets marked do-not-touch. A scratch session on this run's kept tree-route database made estimates from its guides, extracted it, legalized it, inserted a buffer on a leaf net, ran ``repair_design``, legalized again and ran ``global_connect``, and both trunk nets kept their wires after each step; a second such session, which found pin access first as the stage does, kept them too, and its setup repair then stopped in the router's incremental update with ``[ERROR GRT-0232] Routing congestion too high``, as the scratch hold repair on global-route estimates had, so the repairs were not tried there. In the stage itself the global router still holds the tree route and the detailed router its own copy of the design (the stage's parasitic updates called into the detailed router, as the ``DRT-0297`` stops showed), which a fresh session does not reproduce.
 
-A second scratch session routed the tree stage's database afresh (as the global-route stage does; 0 overflow, the same -1,110.3 ps and -330.8 ps) and repaired hold between ``global_route -start_incremental`` and ``-end_incremental``: 1,818 endpoints, 88 hold buffers in 1,336 s, hold -152.2 ps at FF after it, with setup at -1,110.3 ps throughout. So in incremental mode the hold repair ran about 15 s a buffer, against about 85 s in the tree stage; with setup that far off, the repair's limits on setup let it make few buffers, so the two runs are not a like-for-like measure of its speed.
+Another scratch session routed the tree stage's database afresh (as the global-route stage does; 0 overflow, the same -1,110.3 ps and -330.8 ps) and repaired hold between ``global_route -start_incremental`` and ``-end_incremental``: 1,818 endpoints, 88 hold buffers in 1,336 s, hold -152.2 ps after it (worst over the loaded corners), with setup at -1,110.3 ps throughout. So in incremental mode the hold repair ran about 15 s a buffer, against about 85 s in the tree stage; with setup that far off, the repair's limits on setup let it make few buffers, so the two runs are not a like-for-like measure of its speed.
 
 Checks
 ------
