@@ -39,7 +39,7 @@ scan_in    in    9      scan chain inputs
 scan_out   out   9      scan chain outputs
 ========== ===== ====== ================================================================
 
-``scan_en`` is low in functional operation. Both streams use the usual valid/ready rules: once ``vrd_valid`` is high, it and ``vrd_data`` hold until the word is taken. While words are waiting, the next one is offered in the cycle after a word is taken. The header side need not hold ``hdr_valid``. ``hdr_ready`` is high while a packet is open or a credit is free, except from a flush's last beat until its clear has finished, until the clears after a core reset have finished, and for one cycle after a one-beat packet.
+``scan_en`` is low in functional operation. Both streams use the usual valid/ready rules: once ``vrd_valid`` is high, it and ``vrd_data`` hold until the word is taken. While words are waiting, the next one is offered in the cycle after a word is taken. The header side need not hold ``hdr_valid``. ``hdr_ready`` is high while a packet is open or a credit is free, except from a flush's last beat until the second cycle after the flush word is first offered (earlier when words ahead of the flush are still waiting), until the clears after a core reset have finished, and for one cycle after a one-beat packet. A packet's credit is free again from the third cycle after its word is taken.
 
 Packets
 -------
