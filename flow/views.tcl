@@ -8,8 +8,13 @@ if {$built} {
   set ::clock_tree_built 1
 }
 read_constraints $::env(SDC)
+# extract_parasitics alone leaves the timer without the wires: on the
+# bank's final database hold at FF read -19.9 ps after it, as with no
+# parasitics at all, and +14.9 ps once its SPEF was read back.
 if {[string match "6_*" $::env(VIEW_SOURCE)]} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build_dir/views/${level}_$corner.spef
+  read_spef $build_dir/views/${level}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
