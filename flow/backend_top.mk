@@ -22,13 +22,15 @@ build/ddf_top/5_cts.hash: FORCE build/ddf_top/4_place.hash flow/cts_top.tcl flow
 build/ddf_top/5_cts.odb: build/ddf_top/5_cts.hash build/ddf_top/4_place.odb | $(TT_PLAIN_LIBS) $(FF_PLAIN_LIBS)
 	$(top_backend_env) $(call openroad_run,ddf_top,5_cts) flow/cts_top.tcl
 
-build/ddf_top/6_global.hash: FORCE build/ddf_top/5_cts.hash flow/global_route.tcl flow/routing_layers.tcl $(BACKEND_COMMON)
+build/ddf_top/6_global.hash: FORCE build/ddf_top/5_cts.hash flow/global_route.tcl flow/routing_layers.tcl flow/clock_trunk.tcl \
+		flow/changed_nets.tcl $(BACKEND_COMMON)
 	$(write_stamp)
 
 build/ddf_top/6_global.odb: build/ddf_top/6_global.hash build/ddf_top/5_cts.odb
 	$(top_backend_env) $(call openroad_run,ddf_top,6_global) flow/global_route.tcl
 
-build/ddf_top/6_route.hash: FORCE build/ddf_top/6_global.hash flow/route.tcl flow/routing_layers.tcl flow/changed_nets.tcl $(BACKEND_COMMON)
+build/ddf_top/6_route.hash: FORCE build/ddf_top/6_global.hash flow/route.tcl flow/routing_layers.tcl flow/changed_nets.tcl \
+		flow/clock_trunk.tcl $(BACKEND_COMMON)
 	$(write_stamp)
 
 build/ddf_top/6_route.odb: build/ddf_top/6_route.hash build/ddf_top/6_global.odb

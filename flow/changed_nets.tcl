@@ -97,6 +97,17 @@ proc changed_nets {cells_before pins_before} {
   return $nets
 }
 
+# A net's guides, in the form that restore_guides puts back.
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  return $guides
+}
+
 # The guides of every signal net outside a set of nets.
 proc save_guides {skip} {
   set kept [dict create]
@@ -104,13 +115,7 @@ proc save_guides {skip} {
     if {[dict exists $skip [$net getName]] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    dict set kept [$net getName] $guides
+    dict set kept [$net getName] [net_guides $net]
   }
   return $kept
 }

@@ -262,12 +262,23 @@ as_core_cells pin_access
 # guides, and its partitions' pins came out about 185 ps later than the
 # taps had been built for. Routed alone it took 163 um. So the root net
 # and the trunk are routed alone here, globally and then in detail, and
-# keep their wires: every later global route routes only nets without
-# wires. Their cells are fixed, and the nets and cells are not touched by
-# repair. The global router keeps the nets it was last told to route, so
-# the tree route below is given every other net by name.
+# the global-route stage routes them alone again (flow/clock_trunk.tcl),
+# since this stage's database has lost their wires by its end (which step
+# drops them was not found). Their cells are fixed, and the nets and
+# cells are not touched by repair. The global router keeps the nets it
+# was last told to route, so the tree route below is given every other
+# net by name.
+# global_connect skips dont_touch cells, and the twelfth pass's trunk
+# buffers were left with their supply pins on no net (the sign-off drop
+# check stopped on them), so they are joined to the supplies first.
 set trunk_nets [list $root_net $trunk_net]
+global_connect
 foreach inst [list $root_buffer $head_buffer $trunk_buffer {*}$tap_buffers] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL"} {
+      error "clock trunk buffer [$inst getName] has its supply pin [[$iterm getMTerm] getName] on no net"
+    }
+  }
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
 }
@@ -718,7 +729,7 @@ unset_disable_timing $scan_inputs
 # broadcast nets to the stash and the banks), placement having repaired
 # on estimates, and the setup repair that started from there did not end
 # in 100 minutes. Then, as in the partitions: setup at SS without SLVT
-# first, hold at every loaded corner with 10 ps in hand for the flat run.
+# first.
 repair_design -slew_margin 20 -cap_margin 20
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
@@ -727,11 +738,11 @@ unset_dont_use $slvt_cells
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -repair_tns 100
 }
-# Most hold misses are scan hops between flops on different leaves (3,200
-# of 3,450 endpoints), so the kit's delay cells are freed for hold, as in
-# the bank.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+# Hold is repaired in the ECO stage alone, on extracted wires: here each
+# hold buffer made the estimator route its nets again over the whole grid
+# (35 buffers for 5,259 endpoints in about 50 minutes in the twelfth
+# pass), and the global-route stage's fresh route then read hold at FF
+# 260 ps worse than this stage had left it.
 
 # LEGALIZATION
 detailed_placement -max_displacement {2000 400}

@@ -8,10 +8,11 @@ source flow/routing_layers.tcl
 source flow/changed_nets.tcl
 
 # HOLD AND SE-PIN SLEW ECO ON THE ROUTED TOP
-# The top's route stage repairs on global routes, and its detailed routes
-# read differently once extracted: on the sixth pass's routed top the
-# final stage read hold at FF of -36.8 ps, where the route stage's last
-# global route had read -30.3 ps within its 15 ps margin. Most endpoints
+# The top's global-route stage repairs setup on global routes, and its
+# detailed routes read differently once extracted: on the sixth pass's
+# routed top the final stage read hold at FF of -36.8 ps, where the route
+# stage's last global route had read -30.3 ps within its 15 ps margin.
+# Hold is repaired in this stage alone, on extracted wires. Most endpoints
 # below zero there have over 600 ps of setup slack at SS (the response
 # registers behind the banks' outputs). This stage repairs hold, and the
 # slew of the nets to the clock gates' SE pins, on the extracted wires,
@@ -110,8 +111,15 @@ report_stage "after the slew repair on the SE nets"
 # The margin covers the final stage's threshold swaps and the difference
 # between this extraction and sign-off's. Setup may fall below zero on a
 # hold-repaired path, since the final stage's swaps still follow; the
-# scratch run's setup was unchanged.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -allow_setup_violations
+# scratch run's setup was unchanged. The top's hold is repaired here
+# alone (the earlier stages repair setup only), and its tree stage left
+# 5,259 endpoints below the margin at FF in the twelfth pass, so the
+# repair may add buffers up to 10% of the cells.
+# Most hold misses are scan hops between flops on different leaves (3,200
+# of 3,450 endpoints in the tree stage of an earlier pass), so the kit's
+# delay cells are freed for hold, as in the bank.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -allow_setup_violations
 report_stage "after the hold repair"
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $build_dir/logs/6_eco_electrical.rpt
 

@@ -19,7 +19,16 @@ foreach net [$block getNets] {
 
 # GLOBAL ROUTE
 # A congested result is kept for inspection and then stops the stage.
-as_core_cells pin_access
+# The top's clock trunk is routed alone first (flow/clock_trunk.tcl), and
+# keeps the guides of that route.
+if {$level == "ddf_top"} {
+  source flow/changed_nets.tcl
+  source flow/clock_trunk.tcl
+  report_trunk_wires "in the tree stage's database"
+  set trunk_guides [route_clock_trunk $build_dir/logs/6_global_trunk_drc.rpt]
+} else {
+  as_core_cells pin_access
+}
 tee -variable global_log [list route_globally -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $build_dir/logs/6_congestion.rpt -verbose]
 set overflow [lindex [regexp -all -inline -line {^Total\s.*\s([0-9]+)\s*$} $global_log] end]
@@ -27,6 +36,9 @@ if {$overflow == ""} {
   error "no overflow figure found in the global router's report"
 }
 puts "global route overflow: $overflow"
+if {$level == "ddf_top"} {
+  restore_guides $trunk_guides
+}
 if {$overflow > 0} {
   write_db $build_dir/6_global.odb
   error "global routing left $overflow overflow, see $build_dir/logs/6_congestion.rpt"
@@ -54,11 +66,20 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 # The bank's hold at FF read 18 ps worse once extracted than on its global
 # routes (-8.7 ps against +9.2), so it keeps 20 ps in hand here.
-set hold_margin [dict get {ddf_bank 20 ddf_sig 10 ddf_top 10} $level]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+# The top's hold is repaired in its ECO stage alone, on extracted wires:
+# under global-route estimates every hold buffer made the estimator route
+# its nets again over the whole grid, and the twelfth pass's tree stage
+# inserted 35 buffers for 5,259 endpoints in about 50 minutes.
+if {$level != "ddf_top"} {
+  set hold_margin [dict get {ddf_bank 20 ddf_sig 10} $level]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -global_routing
 report_stage "after repair on global routes, changed nets estimated from their old routes"
+if {$level == "ddf_top"} {
+  report_trunk_wires "after the repair"
+}
 write_db $build_dir/6_global.odb
 

@@ -14,8 +14,24 @@ source flow/changed_nets.tcl
 # The signature partition's fresh route kept 164 overflow at the bottom
 # edge of its macros after 30 rounds of rip-up where the first route had
 # none, so this one gets 60.
-as_core_cells pin_access
+# The top's clock trunk keeps the wires and guides of its own route from
+# the global-route stage, or is routed alone again here if it lost them
+# (flow/clock_trunk.tcl).
+if {$level == "ddf_top"} {
+  source flow/clock_trunk.tcl
+  if {[report_trunk_wires "in the global-route stage's database"] == 2} {
+    set trunk_guides [guides_of [clock_trunk_nets]]
+    as_core_cells pin_access
+  } else {
+    set trunk_guides [route_clock_trunk $build_dir/logs/6_route_trunk_drc.rpt]
+  }
+} else {
+  as_core_cells pin_access
+}
 checked_global_route 60 $build_dir/logs/6_congestion_final.rpt
+if {$level == "ddf_top"} {
+  restore_guides $trunk_guides
+}
 estimate_parasitics -global_routing
 report_stage "global routes over the repaired netlist"
 
@@ -29,33 +45,15 @@ report_stage "global routes over the repaired netlist"
 # extraction took the signature partition's 5 ps and 2.9 ps more, and
 # flat timing reads hold inside a block some 5 ps worse than the block
 # alone.
-# The top repairs without the incremental router. Its first routed run's
-# incremental route ended congested (GRT-0116). With overflow allowed, the
-# second run's setup repair stopped at once in the incremental router with
-# [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed,
-# usage=65535 (a counter below zero), at a channel edge, and the third
-# pass went on unrepaired from -228.5 ps of setup and -121.2 ps of hold.
-# A second full global route in one session ran clean in a scratch run of
-# the top's tree, so the top's round is routed afresh in full. That route
-# loses much of the repair: in the fourth pass the setup repair reached
-# -51.3 ps at SS on the first global routes, and the second read -308.7 ps.
-# A trial that gave the second route's guides only to the nets that the
-# repair changed (6,470 of them, the rest keeping the guides that the
-# repair was judged on; flow/changed_nets.tcl) left 19,000 router
-# violations after three passes, and its extraction read -433.2 ps of
-# setup at SS before the final stage's swaps and -376.7 ps after them
-# (fourth pass: -386.6 and -153.5 ps), so the top keeps the full route.
+# The top is not repaired here: its setup is repaired in the global-route
+# stage and its hold in the ECO stage. Its incremental router stopped the
+# repair in earlier passes (GRT-0116, then [ERROR GRT-0228] Horizontal
+# edge usage exceeds the maximum allowed, usage=65535), a second full
+# global route lost much of the repair (fourth pass: -51.3 ps of setup at
+# SS on the first route, -308.7 ps on the second), and once the trunk is
+# routed alone in a session the global router routes only the nets that
+# it was given before the repair.
 set gated [dict get {ddf_bank 1 ddf_sig 1 ddf_top 0} $level]
-if {!$gated} {
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 10
-  detailed_placement
-  check_placement -verbose
-  checked_global_route 60 $build_dir/logs/6_congestion_last.rpt
-  estimate_parasitics -global_routing
-  report_stage "after the last repair, routed afresh"
-}
 # A second round follows when the first leaves a miss: on the signature
 # partition the first round's 910 hold buffers moved cells up to 44 um in
 # legalization, which left 10 pins over the slew limit and hold at
