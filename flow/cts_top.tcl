@@ -326,9 +326,12 @@ estimate_parasitics $tree_estimate
 
 # GATED AND FREE BRANCHES
 # The tree builder hangs the free registers and the clock gates on two
-# trees below the register head. The free registers' branch is delayed at
-# its head on the head's net, one BUFx12 at a time, until their mean arrival
-# at SS lies within half a buffer's delay of the gated registers' mean.
+# trees below the register head. The earlier of the two is delayed at its
+# heads on the head's net, one BUFx12 at a time, until their mean arrivals
+# at SS lie within half a buffer's delay of each other. The free branch
+# was the earlier in the twelfth pass; on the thirteenth pass's placement
+# the builder's own delay buffers made it the later (gated mean 530.1 ps,
+# free 614.5 ps), which a delay on the free branch alone cannot mend.
 proc behind_gate {pin} {
   set net [[sta::sta_to_db_pin $pin] getNet]
   while {1} {
@@ -407,9 +410,23 @@ while {$gap > $step_delay / 2.0 && $balance_buffers < 12} {
   set gap [expr {[mean_arrival $gated_pins arrival_max_rise] - [mean_arrival $free_pins arrival_max_rise]}]
   set step_delay [expr {$previous - $gap}]
 }
-puts [format "gated and free registers at SS: %d and %d flops, gated mean %.1f ps, free mean %.1f ps, %d delay buffers on %s" \
+set gated_location [[[$register_root getFirstOutput] getInst] getLocation]
+set step_delay 50.0
+set gated_buffers 0
+while {$gap < -$step_delay / 2.0 && $gated_buffers < 12} {
+  insert_buffer -load_pins [get_pins [dict keys $gated_heads]] -buffer_cell BUFx12_ASAP7_75t_L \
+    -location [list [expr {[lindex $gated_location 0] / double($dbu)}] [expr {[lindex $gated_location 1] / double($dbu)}]] \
+    -buffer_name gated_branch_delay -net_name gated_branch_delay
+  mark_clock [sta::sta_to_db_pin [get_pins [lindex [dict keys $gated_heads] 0]]]
+  incr gated_buffers
+  estimate_parasitics $tree_estimate
+  set previous $gap
+  set gap [expr {[mean_arrival $gated_pins arrival_max_rise] - [mean_arrival $free_pins arrival_max_rise]}]
+  set step_delay [expr {$gap - $previous}]
+}
+puts [format "gated and free registers at SS: %d and %d flops, gated mean %.1f ps, free mean %.1f ps, %d delay buffers on %s, %d on the %d gated heads" \
   [llength $gated_pins] [llength $free_pins] [mean_arrival $gated_pins arrival_max_rise] \
-  [mean_arrival $free_pins arrival_max_rise] $balance_buffers $free_head]
+  [mean_arrival $free_pins arrival_max_rise] $balance_buffers $free_head $gated_buffers [dict size $gated_heads]]
 
 # INSERTION AT THE TOP'S FLOPS
 # The top's registers must see the clock each partition's insertion delay
