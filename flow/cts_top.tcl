@@ -270,9 +270,14 @@ as_core_cells pin_access
 # net by name.
 # global_connect skips dont_touch cells, and the twelfth pass's trunk
 # buffers were left with their supply pins on no net (the sign-off drop
-# check stopped on them), so they are joined to the supplies first.
+# check stopped on them), so they are joined to the supplies first. The
+# connection marks their nets' parasitics stale, and the first buffer
+# inserted after the tree route then stopped the stage with [ERROR
+# EST-0104] inconsistent parasitics state, twice, so the nets are
+# estimated again at once, before the trunk has wires.
 set trunk_nets [list $root_net $trunk_net]
 global_connect
+estimate_parasitics -placement
 foreach inst [list $root_buffer $head_buffer $trunk_buffer {*}$tap_buffers] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL"} {
