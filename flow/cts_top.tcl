@@ -652,6 +652,12 @@ dict for {name gate} $late_gates {
   $clock_pin connect $upper
   incr hoisted
 }
+# The pins are moved by direct database calls, which leave both nets'
+# parasitics stale in a way that the global-route estimates do not clear:
+# the next buffer stopped the stage with [ERROR EST-0104] inconsistent
+# parasitics state (thirteenth pass, 4 gates moved; none had been
+# before). A placement estimate clears it.
+estimate_parasitics -placement
 estimate_parasitics $tree_estimate
 puts "port registers: $hoisted of [dict size $late_gates] late clock gates moved one level up"
 
