@@ -160,21 +160,22 @@ The block expects bumps on a 50 um pitch for each rail, with VSS offset from VDD
 =============================== ============================= =====================================================
 figure                          revision A                    run
 =============================== ============================= =====================================================
-power at TT, workload           135.7 mW, of which 113.2 mW   top's sign-off run, seventh pass (06ee275)
-                                in the five partitions
+power at TT, workload           135.5 mW, of which 113.1 mW   sign-off power check on a scratch route of the top
+                                in the five partitions        (see the drop below); the seventh pass's final
+                                                              database read 135.7 mW (06ee275)
 power of one ``ddf_bank``       22.50 mW                      bank's sign-off run, eleventh pass (cf18a38)
 power of ``ddf_sig``            23.13 mW                      signature partition's sign-off run, eleventh pass
-drop, bump to partition pin     not yet measured by sign-off  a scratch solve of the current grid, partitions at
-                                                              their signed-off power and the top's own cells left
-                                                              out, read 1.46% VDD and 1.27% VSS (Eleventh pass
-                                                              record, Bump feed of the top's drop)
+drop, bump to partition pin     1.49% VDD (10.5 mV) and       sign-off drop check fed at the bump points, on a
+                                1.33% VSS (9.28 mV) of 2.0%,  scratch route of the top: one detailed-route pass
+                                worst at bank 3               of its tree stage's database at 85b4eee, the trunk
+                                                              buffers joined to the supplies by a scratch
+                                                              script (Thirteenth pass record, Drop from the
+                                                              bumps); not yet read on a final database
 drop inside ``ddf_bank``        0.37% of 0.5%                 bank's sign-off run, eleventh pass (cf18a38)
 drop inside ``ddf_sig``         0.26% of 0.5%                 signature partition's sign-off run, eleventh pass
-drop summed over the levels     not yet measured              target check, once the top has a sign-off run fed
-                                                              at the bumps
+drop summed over the levels     1.86% of 2.5% (top VDD 1.49%  summed by hand from the rows above; the target
+                                and bank 0.37%)               check has not yet read a top run fed at the bumps
 =============================== ============================= =====================================================
-
-The seventh pass's top run read 1.57% VDD and 1.58% VSS, fed along every M9 strap rather than at the bumps, on the grid before the eleventh pass.
 
 Power is estimated, because the SRAMs have typical views only and their power is taken as 1.5 mW per ``fakeram_256x64`` and 2.5 mW per ``fakeram7_64x256``. The partitions' figures come from their own runs with the top's workload.
 

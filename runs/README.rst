@@ -137,4 +137,10 @@ top tree, renamed after DR   ddf_top  clock tree         stopped                
 top tree, renamed in access  ddf_top  clock tree         stopped                                                    twelfth_pass.rst
 top tree, twelfth pass       ddf_top  clock tree         -150.1   -82,212.5  -104.7 0                               twelfth_pass.rst
 top global, trunk re-routed  ddf_top  global route       -1,110.3 -752,440.4 -330.8 0                               twelfth_pass.rst
+top global, trunk alone      ddf_top  global route       -827.7   -1,492,254 -364.0 0                               thirteenth_pass.rst
+top scratch route, one pass  ddf_top  detailed route                                0        14,001                 thirteenth_pass.rst
+top placement, wired views   ddf_top  detailed placement -17.8    -45.7                               4867.1        thirteenth_pass.rst
+top tree, gated delayed      ddf_top  clock tree         stopped                    0                               thirteenth_pass.rst
+top tree, thirteenth pass    ddf_top  clock tree         -123.3   -3,430.3   -121.1 0                               thirteenth_pass.rst
+top global, thirteenth pass  ddf_top  global route       -79.4    -366.7     -117.7 0                               thirteenth_pass.rst
 ============================ ======== ================== ======== ========== ====== ======== ======== ============= ===============================

@@ -8,6 +8,8 @@ The picture is the routed bank partition (four table macros along the north edge
 
 ## Targets and results
 
+The thirteenth pass (`runs/thirteenth_pass.rst`) measured the top's static drop from the bumps with the sign-off command's `power` and `ir` checks on a scratch route (one detailed-route pass of the twelfth pass's tree-stage database): 1.49% VDD and 1.33% VSS of 2.0%, at 135.5 mW, 1.86% summed with the bank's 0.37%; no final top database has been read so. Those runs found that the tree stage left the eight trunk buffers' supply pins on no net (`global_connect` skips dont_touch cells), which the stage now mends. It also found that the partitions' timing views and measured insertion were written on ideal wires (extraction alone does not annotate the timer in this OpenROAD), so every earlier top run read the partitions without their inner wires; the views now read their SPEF back (bank insertion 240.0 ps against 186.2, signature 257.3 against 201.9), and the top was placed again on them. The tree stage now balances the gated and free branches in either direction and repairs no hold, the global-route stage routes the trunk alone again and repairs setup only, and hold is left to the ECO stage. Under make the tree stage ended at -123.3 ps of setup at SS (TNS -3.4 ns) and -121.1 ps of hold at FF, and the global-route stage at -79.4 ps of setup (14 endpoints) and -117.7 ps of hold. The route, ECO and final stages have not been run at these commits, so the top's sign-off tables below are still those of the seventh and eighth passes.
+
 The twelfth pass (`runs/twelfth_pass.rst`) found why the top's tree route overflowed: all four banks' pins face the central channel, and with M2 50%, M3 30% and 10% above held back that channel had too little horizontal capacity, so the router sent nets round by the edge channels and across the banks (a 79 um net took 589 um of route), and setup read -1.36 ns at SS on those routes. The top now holds back M2 30%, M3 20% and 5% above (59b5d8b): a scratch global route of the placed top then ended with no overflow after 12 rounds (127 after 30 before, 418,617 um of wire against 467,704), and the tree stage's own tree route had none. The tree stage now repairs slew and capacitance before setup (59b5d8b), and renames its trunk buffers before the router first reads the design (85b4eee). Under make it then wrote its database for the first time since the eighth pass: setup -150.1 ps at SS, hold -104.7 ps at FF and 128 pins over the slew limit. Its hold repair inserted 35 buffers for 5,259 endpoints in about 50 minutes, since each buffer makes the estimator route its nets again globally, and the hold misses come from the gated tree's top nets, whose wire delay (up to 156 ps a net at FF) the free branch's padding buffers match at SS only. The global-route stage then ran on that database and was stopped at the start of its setup repair: the tree stage's database holds no wired net, where the tree route's kept database holds the wires of both trunk nets, so a later step of the stage drops the trunk's detailed route (which one was not found; in a scratch session on the kept tree-route database, estimates, extraction, legalization, a buffer insertion, `repair_design` and `global_connect` each left the wires in place). The global stage's fresh route then routed the trunk again, and on those routes the registers' mean insertion at SS read 931.4 ps against 775.3 ps, a tap's input 706.2 ps of slew at TT, setup -1,110.3 ps at SS and hold -330.8 ps at FF. No top final database exists at this commit, so the top's tables below are still those of the seventh and eighth passes, on the RTL and flow before 924b928 and the old grid, and the top's drop from the bumps is still unmeasured by sign-off.
 
 The eleventh pass (`runs/eleventh_pass.rst`) rebuilt every level under plain make from an empty build folder. Both partitions signed off again (SIGNOFF PASS; the bank on its new 175-row outline, recorded at cf18a38, with its target check now passing). The top's static drop is now fed at the bumps in both top sign-off configurations, and its grid was widened for that feed (scratch solve at the partitions' pins: 1.46% VDD and 1.27% VSS, against 2.75% and 2.14% on the old grid; the top's own cells not included). A top wire on a reserved M7 track stops the final stage and revision B's respin, and `make signoff` builds and signs off revision B. The top's clock trunk is routed alone, globally and in detail, ahead of the signal nets and kept (0 violations; 243 um of global route for the two trunk nets, against 833 um amid the signal nets in the tenth pass), and the tree stage then balanced every partition's pin to its lead within tolerance, where the tenth pass's stopped at bank 0's tap. Its tree route overflowed by 815, and its first setup repair did not end (the twelfth pass found both causes, below).
@@ -81,7 +83,7 @@ Whole design:
 | top channels | at most 12 um | widest 11.61 um on the seventh pass's final top; 10.8 um west and south, 8.6 um north of the banks, 11.3 um above the signature partition | target check of the seventh pass; top floorplan of 8fcb5c8 |
 | SLVT share | at most 25% of cells | 2.2% bank (eleventh pass's final database); 2.1% signature, 14.5% top (seventh pass's final databases) | target checks of the eleventh and seventh passes |
 | spares | 2.5 to 3.5% of cell area, within 20 um | eleventh pass: 3.09% bank (target check); ninth pass: 3.00% signature on its final database; the top's clean build of the eighth pass 2.11% (in `signoff/pending`), the ninth pass's top sized for 3% but not built to its end | target extracts of the ninth pass; target check of the eighth pass |
-| static IR drop | 2.5% (2.0% top, 0.5% per partition) | top: not measured from the bumps by sign-off (no top final database at this commit); a scratch solve of the partitions' pins, fed at the bump points with the top's own cells left out, reads 1.46% VDD and 1.27% VSS on the current grid (`runs/eleventh_pass.rst`). Bank 0.37% and signature 0.26% (eleventh pass). The seventh pass's 1.58% at the top (1.98% summed) was fed along every M9 strap | sign-off runs of the partitions; scratch PDNSim solves |
+| static IR drop | 2.5% (2.0% top, 0.5% per partition) | top, fed at the bumps: 1.49% VDD and 1.33% VSS on a scratch route of the tree stage's database (not a final database; `runs/thirteenth_pass.rst`); bank 0.37% and signature 0.26% (eleventh pass); summed 1.86% here, not by the target check | `signoff run --only power,ir` on the scratch route (thirteenth pass); sign-off runs of the partitions |
 | cells (synthesized) | planned 116,000 | 46,310: `ddf_sig` 13,001, `ddf_bank` 2,462 each, top 23,461 (23,209 before 924b928) | synthesis |
 | slots per bucket | 3 to 5 | 4 (18 SRAMs) | `runs/synthesis_first.rst` |
 
@@ -98,37 +100,38 @@ Closed:
 - Constraints for both modes, and `signoff run --early` at every level.
 - The bank partition: rebuilt in the eleventh pass on a 175-row outline (die 4,058.3 um2, inside the locked goal of 3,995 to 4,078 um2), routed clean to GDS and signed off (SIGNOFF PASS, 28 checks, recorded at cf18a38); its target check passes (utilization 53.2%).
 - The signature partition's header inputs carry a -20 ps hold budget for the top's part of their paths, and its ninth-pass layout signed off (29 checks; hold +9.2 ps at FF).
+- The partitions' timing views and their measured clock insertion are written on the extracted wires, read back into the timer (0e03919). Until then the views stage extracted without reading back, which in this OpenROAD leaves the timer on ideal wires, so every earlier top run, and the top's own sign-off runs, read the partitions by views without their inner wires (the insertion at SS by which the top taps them: bank 186.2 ps then, 240.0 ps now; signature 201.9 and 257.3 ps). Flat timing reads the partitions' own netlists and SPEF and was not affected.
 - The partitions' timing views give every data input a slew limit, the worst port slew of the partition's own sign-off conditions at each corner (bank 43.8 / 29.0 / 21.7 ps and signature partition 73.1 / 48.0 / 35.8 ps at SS / TT / FF, both set by `scan_en`).
 - Spares are sized for 3% of each level's final cell area by the growth that the clean build measured: 3.08% bank and 3.00% signature partition on their ninth-pass databases.
 - The top's grid runs its M7 straps to the die's edges (the V7.M7.EN.1 fix), in the flow again since 4214e34; no top GDS has been drawn with it yet.
 - Revision B's sources: the RTL patch (`eco/revb.patch`, 1 gate for the drop at 12 and 5 for STATUS bit 2 by `make revb-gates`), the bench patch (`eco/revb_tb.patch`, twelve runs passing on B and its new tests failing on A), the specification, interface note and model for B, and the lost-insert figures of A and B side by side (`doc/model.rst`).
 - `make handoff` builds the hand-off views of both revisions (`flow/handoff.mk`), tried on A's clean build; `doc/integration.rst` covers both revisions.
 - The signature partition: its profile macros are clocked from the tree's root through a feed buffer, which took hold on the route stage's fresh routes from -24.7 to +9.0 ps and the last repair from 1,052 to 332 buffers. It routed clean in 14 passes (49 minutes) and is signed off (SIGNOFF PASS, 27 checks, `runs/signoff.csv` at 9d56922): setup +5.4 ps at SS, hold +6.4 ps at FF, drop 0.28%.
-- Every input is buffered at its pin in placement, and every scan input by the stitch. The route stage repairs slew, capacitance, setup and hold on its fresh global routes, in a second round where the first leaves a miss; the final stage swaps the late port registers' clock cells before its setup swaps.
+- Every input is buffered at its pin in placement, and every scan input by the stitch. The partitions' route stage repairs slew, capacitance, setup and hold on its fresh global routes, in a second round where the first leaves a miss; the final stage swaps the late port registers' clock cells before its setup swaps.
 - The top's drop is fed at the bumps: both top sign-off configurations carry the grid stage's bump feed points as `power.sources`, and `make signoff` first checks that they are the points of the grid that was built (`scripts/power_sources.py`, with a failing case in CI). The grid is sized for that feed (M8 and M9 straps 1.8 um wide every 6 um for each rail, an M7 pair every 4 triples), and its channel part stops 0.8 um from each partition, so that the first rail beside a partition has its vias (`runs/eleventh_pass.rst`).
 - A top wire on a reserved M7 track stops the final stage and revision B's respin stage (`flow/top_wire_rules.tcl`, with a failing case in CI); wires below M7 over a partition only warn there, since sign-off counts them.
 - `make signoff` builds revision B's respin from A's final top and runs B's full sign-off, the base-layer XOR, the gate count of each change and B's scan shift.
 - The eleventh pass built every level under plain make from an empty build folder: both partitions to GDS and sign-off, and the top from synthesis on their views, with no stamp held back (`make -o`).
 - Top port skew: 28.4 ps at SS against 42 ps in the seventh pass's run (28.2 ps in the sixth), and output hold passes there.
-- Top hold: the ECO stage repairs hold on the extracted routes of the routed top (649 buffers in the seventh pass), and the final stage undoes threshold swaps that take hold below zero. Hold passes at every corner and mode in the seventh pass's run (+11.6 / +8.0 / +0.05 ps at SS / TT / FF), where the sixth pass's read -33.4 ps.
+- Top hold: the ECO stage alone repairs hold at the top, on the extracted routes of the routed top, with the kit's delay cells and up to 10% of the cells (649 buffers in the seventh pass, when the earlier stages repaired hold too), and the final stage undoes threshold swaps that take hold below zero. Hold passes at every corner and mode in the seventh pass's run (+11.6 / +8.0 / +0.05 ps at SS / TT / FF), where the sixth pass's read -33.4 ps.
 - The top's tree stage builds its database under make (twelfth pass, `runs/twelfth_pass.rst`): its tree route has no overflow under the top's hold-back (M2 30%, M3 20%, 5% above), slew and capacitance are repaired on the tree route before setup, and the trunk's buffers are renamed before the router first reads the design. Its timing is open (below).
 - The top's global routes and pin access read the partitions as core cells (`route_globally` and `as_core_cells` in `flow/routing_layers.tcl`), so the router counts M7 over them: the ninth pass's placed top then routed globally with 0 overflow in a scratch run under the held-back capacities, against 6,047 (`runs/tenth_pass.rst`).
 - Each level's OpenROAD runs take a thread count of their own (bank 4, signature partition 6, top 10), and GDS are streamed without write times. In a fresh clone, `make signoff` repeated both partitions' final DEF, netlists, views and GDS byte for byte, and the top's synthesized netlist, floorplan database and placement DEF.
 - The top's tree is balanced on a global route of its own: the free registers' branch is delayed at its head until it meets the gated registers' mean (519.2 and 524.5 ps at SS, where the third pass's tree script left them 146 ps apart on global routes of the same placement, in a scratch run). Hold at sign-off went from -116.5 to -34.9 ps and setup at SS from -338.6 to -153.1 ps in the fourth pass (third pass's run against the fourth's).
-- The top's route stage repairs on its fresh global routes and routes every net afresh again, without the incremental router that had stopped with GRT-0228. Its detailed route runs seven passes (6,542 violations left, against 16,244 after three; `runs/sixth_pass.rst`).
+- The top's route stage routes every net afresh but the trunk, which keeps its wires and guides, and does not repair: setup is repaired in the global-route stage and hold in the ECO stage (`runs/thirteenth_pass.rst`). Its detailed route runs seven passes (6,542 violations left, against 16,244 after three; `runs/sixth_pass.rst`).
 - The scan shift simulation through all nine chains passed on the third, fourth, sixth and seventh passes' routed netlists.
 - Physical flow through GDS at every level. Every stage reruns when the content of its inputs changes. `make signoff`, `make handoff` and `make flat-timing` are written (`flow/signoff.mk`), with failing cases for their checks in CI.
 - Four-state reset check and the revision B kept-net check, in CI.
 
 Open. Misses of a sign-off run stand in `signoff/pending` with their figures (the project's own checks list theirs under keys without a colon). Neither partition has a sign-off miss left.
-- The top's static drop from the bumps has not been measured: the sign-off `ir` check reads the top's final database, and no top has been built to it since the feed points went in. The scratch solve in `runs/eleventh_pass.rst` (1.46% VDD, 1.27% VSS at the partitions' pins on the current grid) leaves out the top's own cells, which drew 22.5 mW in the seventh pass's run. With them drawing in proportion to their area, the same solve read 25.8 mV (3.7%) VDD and 34.5 mV (4.9%) VSS at the banks' pins; that figure is not used, since the same estimator read 77 mV on the bank's own cells where the bank's sign-off run read 2.58 mV, and why was not read. Whether the top meets its 2.0% from the bumps is therefore open.
+- The top's static drop from the bumps is measured by the sign-off command only on a scratch route: one detailed-route pass of the twelfth pass's tree-stage database (flow of 85b4eee), with the trunk buffers joined to the supplies and 119 nets renamed by scratch scripts, read 1.49% VDD (10.5 mV) and 1.33% VSS (9.28 mV) of 2.0%, worst at bank 3, at 135.5 mW (`runs/thirteenth_pass.rst`, Drop from the bumps); summed with the bank's 0.37%, 1.86% of 2.5%. The check has not read a final top database fed at the bumps, so the top's `ir` item is not signed off, and the target check's sum has not read a top run.
 - The top's ECO stage stops when the router finds a pin without access point (DRT-1231), as it did in the clean build on a net that the stage had not changed. Since ce23a55 it writes that pin's net to a file and stops, and make runs the repair step again, up to four times, with that net's wires destroyed too. In the clean build the second run took `net5255` along and routed through (7,418 violations). The net's pin had no moved neighbour, and why the router found no access point there was not read.
 - Top ECO stage (`flow/eco.tcl`), on the way to the final database since the seventh pass, repairs only hold and the slew of the nets to the clock gates' SE pins. The fifth pass's version, which also repaired slew on every net, resized drivers and repaired setup, reached -10.7 ps of setup at SS on its estimates, but its 2,664 changed nets came out far around their guides in the north channel and the final stage read -1,853.7 ps (`runs/fifth_pass.rst`). The seventh pass's SE-net repair took the sign-off slew misses from 340 to 225, but its rerouted nets added 213 router violations; the rest of the slew misses are data nets laid out around the full channels, whose drivers a repair on estimated wires judges as met (the fifth pass cleared 67 such pins with a buffer halfway along their 26 nets).
 - The top's router leftovers: 7,181 after the route stage's seven passes and the ECO stage's three (seventh pass), of which 3,121 lie at the crossing of the central channels and 2,531 north-east of the signature partition, where the north channel meets the channel beside bank 0 (sixth pass, before the ECO stage: 2,942 and 2,486 of 6,542). Both places are filled wall to wall on M2 to M6, while M7 carried 1.1% of the top's wire in the seventh pass's run; that pass's global route held nothing back on any layer, so it read no overflow there (since 4bac474 the top's global route holds back M2 50%, M3 30% and 10% above, and since be74879 it counts M7 over the partitions; no top has been routed in detail since). The seventh pass's DRC run lists a rule item that the sixth pass's did not, V7.M7.EN.1, from the top's power grid rather than the router: its markers (118, all at y 123.86 um, x 90 to 95 um, inside one drawn window) sit on the power grid's V7 vias where the M7 VSS lines (32 nm wide, 1.344 um apart) end flush with the M8 VSS strap along the die's north edge (both end at y 123.880 um), so the vias there have no M7 enclosure on either pair of sides; the grid is unchanged since the sixth pass, whose run did not list the item, so its windows cannot have covered this spot. The eighth pass read the grid stage's database: pdngen trims the M7 VSS straps at the northmost M8 VSS strap, whose via arrays keep 4 nm of M7 past their top cut against 11 nm, along the whole edge. a637a97 draws the M7 straps to the die's edges (`-extend_to_boundary`). A scratch grid stage with it drew every strap from y 0 to 125.280 um, passed the stage's own checks and wrote the same bump feed points. d8f8aaa held the change back during the clean build, which has now ended; the flow still draws the old grid, and the top's next rebuild is to take a637a97's script back from its grid stage.
 - Top timing: after the tree -111.7 ps of setup and -27.5 ps of hold at FF on the tree's global routes; on the global-route stage's routes after repair -15.0 and -39.2 ps; on the route stage's fresh routes -301.3 and -56.5 ps, after the last repair on them -51.3 and -37.8 ps, and on the global route after that -308.7 and -30.3 ps; at sign-off -153.1 ps (SS) and -34.9 ps in the fourth pass, -155.7 ps and -33.4 ps in the sixth (seven router passes), -156.0 ps and +0.05 ps in the seventh (ECO stage). A sixth-pass trial that kept the first route's guides for the nets that the repair left alone read -376.7 ps at SS after the final stage's swaps and left 19,000 router violations, so it was not taken. The tree's trunk nets are detoured on every global route (the partition clock net 348.3 um for 138.0 um of half-perimeter), so the clock's mean arrival moved 58 ps between the route stage's two routes, and a repair made on one route is partly lost on the next. The worst setup path ends on a stash clock-gate copy's enable, whose clock pin is reached 157 ps before the launching register's, and the worst slew pins sit behind `req_entry[77]`, whose output drives 86.3 fF on a net laid out by the last global route after the repair.
 - Top hold at FF passes by 0.05 ps in the seventh pass's run: the final stage undoes swaps only where hold falls below zero, so the swaps spend the ECO stage's 10 ps margin. Flat, hold at FF fails by 5.5 ps on the signature partition's header port paths (below).
 - Target check: the top's spares stand at the eighth pass's 2.11% until a top is built on the new sizing.
-- The top's channels and its tree. The top's global routes hold back M2 30%, M3 20% and 5% above for pin access, and read the partitions as core cells so that the router counts M7 over them (`flow/routing_layers.tcl`). With M2 50%, M3 30% and 10% above, the tree route overflowed by 815 in the eleventh pass, because every bank's 199 pins sit on the edge that faces the central channel and that channel ran out of horizontal capacity (`runs/twelfth_pass.rst`); whether the lighter hold-back leaves the detailed router more M2 shorts than the eighth pass's 1,618 has not been seen, since no top has been routed in detail since. The trunk is routed alone ahead of the signal nets and kept (243 um of global route for both trunk nets). In the twelfth pass's tree stage the registers' mean insertion came out at 775.3 ps at SS with 311.6 ps of skew, the partition pins took 17 to 19 delay buffers each to lead the flops by their partitions' insertion, and hold at FF read -104.7 ps on paths from the free branch into registers behind clock gates: the gated tree's top nets are long wires (`clkbuf_0_clk` 51.3 fF, 155.9 ps of wire delay at FF), and the free branch is balanced to them at SS with ten BUFx12, which are fast at FF. The stage's hold repair made 35 buffers in about 50 minutes, each one routing its nets again globally; on placement estimates the same repair took under two minutes in a scratch session on the tree route's database, but hold read -270.8 ps on that route's estimates after it, so that does not serve the routed tree. After placement the worst setup paths run over long nets to the stash's entries, which lie along the whole north edge channel; the top's cells lie evenly over every channel (`runs/ninth_pass_place.png`), and the units' planned channel sections are not in the flow (three scratch placements with them held there failed in the placer, a fourth seeded there converged back to the free placement; `runs/ninth_pass.rst`, `runs/tenth_pass.rst`). Whether pin access found on core cells places every partition pin in the channel's routing cell was checked only for three header pins.
+- The top's channels and its tree. The top's global routes hold back M2 30%, M3 20% and 5% above for pin access, and read the partitions as core cells so that the router counts M7 over them (`flow/routing_layers.tcl`). With M2 50%, M3 30% and 10% above, the tree route overflowed by 815 in the eleventh pass, because every bank's 199 pins sit on the edge that faces the central channel and that channel ran out of horizontal capacity (`runs/twelfth_pass.rst`); whether the lighter hold-back leaves the detailed router more M2 shorts than the eighth pass's 1,618 has not been seen, since no top has been routed in detail since. The trunk is routed alone ahead of the signal nets in the tree stage (243 um of global route for both trunk nets), and again in the global-route stage, since the tree stage's database loses its wires (`flow/clock_trunk.tcl`). In the twelfth pass's tree stage the registers' mean insertion came out at 775.3 ps at SS with 311.6 ps of skew, the partition pins took 17 to 19 delay buffers each to lead the flops by their partitions' insertion, and hold at FF read -104.7 ps on paths from the free branch into registers behind clock gates: the gated tree's top nets are long wires (`clkbuf_0_clk` 51.3 fF, 155.9 ps of wire delay at FF), and the free branch is balanced to them at SS with ten BUFx12, which are fast at FF. The stage's hold repair made 35 buffers in about 50 minutes, each one routing its nets again globally; on placement estimates the same repair took under two minutes in a scratch session on the tree route's database, but hold read -270.8 ps on that route's estimates after it, so that does not serve the routed tree. After placement the worst setup paths run over long nets to the stash's entries, which lie along the whole north edge channel; the top's cells lie evenly over every channel (`runs/ninth_pass_place.png`), and the units' planned channel sections are not in the flow (three scratch placements with them held there failed in the placer, a fourth seeded there converged back to the free placement; `runs/ninth_pass.rst`, `runs/tenth_pass.rst`). Whether pin access found on core cells places every partition pin in the channel's routing cell was checked only for three header pins.
 - Flat timing of the whole hierarchy (`flat_timing` in `signoff/pending`) on the seventh pass's GDS set: setup -332.0 / -137.4 / +8.4 ps and hold +11.6 / +2.1 / -5.5 ps at SS / TT / FF; on the clean build's, -338.6 / -143.1 / +3.3 and +12.3 / +0.7 / -6.1 ps, on the same paths. The worst setup path at SS and TT runs from the top's `age_snapshot_limit[1]` into the banks' `t1_limit[1]`: one inverter drives the value to all four banks over 88.9 fF, and its wire reaches bank 2's hold cell at SS after 358.3 ps with 1,071 ps of slew, which takes the cell itself to 433.8 ps. The bank's view gives its input pins no slew limit and a scalar setup time, so the top's own run neither judges that slew nor lets it lengthen the path inside the bank: the top's nets into the partitions' pins need a slew limit of their own, in the views or in the top's constraints. In a scratch session on the final database, 30 of the partitions' 781 input pins were over 320 ps (up to 1,238 ps on the banks' `age_limit` pins). The signature partition's worst flat hold at FF (-5.5 ps) is a header port path (`hdr_data[125]` into `u_sig/beat0[125]`), against +6.4 ps in its own run (-17.0 ps in the sixth pass). The eighth pass tried two fixes (`runs/eighth_pass.rst`), and neither is in the flow:
   - A 320 ps limit on every input of the views. From the top's grid stage to its global route on 4 threads, the placement parted from the seventh pass's at its first timing-driven repair. The tree then read -172.7 ps of setup at SS against -111.7, and the global route after its repair -83.7 ps against -15.0, with port registers up to 89.3 ps after the mean. The change was taken out again (a00893a), since one sample cannot tell the limit's effect from the tree's spread.
   - The ECO stage's SE-net repair widened to the nets on partition pins over the limit (scratch). `repair_design` left the banks' `age_limit[12]` and `[13]` at 1,018 and 1,216 ps, with their drivers unchanged, as an earlier scratch run had. Why was not read.
