@@ -8,7 +8,7 @@ The picture is the routed bank partition (four table macros along the north edge
 
 ## Targets and results
 
-The thirteenth pass (`runs/thirteenth_pass.rst`) measured the top's static drop from the bumps with the sign-off command's `power` and `ir` checks on a scratch route (one detailed-route pass of the twelfth pass's tree-stage database): 1.49% VDD and 1.33% VSS of 2.0%, at 135.5 mW, 1.86% summed with the bank's 0.37%; no final top database has been read so. Those runs found that the tree stage left the eight trunk buffers' supply pins on no net (`global_connect` skips dont_touch cells), which the stage now mends. It also found that the partitions' timing views and measured insertion were written on ideal wires (extraction alone does not annotate the timer in this OpenROAD), so every earlier top run read the partitions without their inner wires; the views now read their SPEF back (bank insertion 240.0 ps against 186.2, signature 257.3 against 201.9), and the top was placed again on them. The tree stage now balances the gated and free branches in either direction and repairs no hold, the global-route stage routes the trunk alone again and repairs setup only, and hold is left to the ECO stage. Under make the tree stage ended at -123.3 ps of setup at SS (TNS -3.4 ns) and -121.1 ps of hold at FF, and the global-route stage at -79.4 ps of setup (14 endpoints) and -117.7 ps of hold. The route, ECO and final stages have not been run at these commits, so the top's sign-off tables below are still those of the seventh and eighth passes.
+The thirteenth pass (`runs/thirteenth_pass.rst`) measured the top's static drop from the bumps with the sign-off command's `power` and `ir` checks on a scratch route (one detailed-route pass of the twelfth pass's tree-stage database): 1.49% VDD and 1.33% VSS of 2.0%, at 135.5 mW, 1.86% summed with the bank's 0.37%; no final top database has been read so. Those runs found that the tree stage left the eight trunk buffers' supply pins on no net (`global_connect` skips dont_touch cells), which the stage now mends. It also found that the partitions' timing views and measured insertion were written on ideal wires (extraction alone does not annotate the timer in this OpenROAD), so every earlier top run read the partitions without their inner wires; the views now read their SPEF back (bank insertion 240.0 ps against 186.2, signature 257.3 against 201.9), and the top was placed again on them. The tree stage now balances the gated and free branches in either direction and repairs no hold, the global-route stage routes the trunk alone again and repairs setup only, and hold is left to the ECO stage. Under make, on the flow of 94eaf8c (the pass's tree-stage run four and global-route run two), the tree stage ended at -123.3 ps of setup at SS (TNS -3.4 ns) and -121.1 ps of hold at FF, and the global-route stage at -79.4 ps of setup (14 endpoints) and -117.7 ps of hold. The scratch drop figures come from the sign-off command 1.6d on the flow of 85b4eee. The route, ECO and final stages have not been run at these commits, so the top's sign-off tables below are still those of the seventh and eighth passes.
 
 The twelfth pass (`runs/twelfth_pass.rst`) found why the top's tree route overflowed: all four banks' pins face the central channel, and with M2 50%, M3 30% and 10% above held back that channel had too little horizontal capacity, so the router sent nets round by the edge channels and across the banks (a 79 um net took 589 um of route), and setup read -1.36 ns at SS on those routes. The top now holds back M2 30%, M3 20% and 5% above (59b5d8b): a scratch global route of the placed top then ended with no overflow after 12 rounds (127 after 30 before, 418,617 um of wire against 467,704), and the tree stage's own tree route had none. The tree stage now repairs slew and capacitance before setup (59b5d8b), and renames its trunk buffers before the router first reads the design (85b4eee). Under make it then wrote its database for the first time since the eighth pass: setup -150.1 ps at SS, hold -104.7 ps at FF and 128 pins over the slew limit. Its hold repair inserted 35 buffers for 5,259 endpoints in about 50 minutes, since each buffer makes the estimator route its nets again globally, and the hold misses come from the gated tree's top nets, whose wire delay (up to 156 ps a net at FF) the free branch's padding buffers match at SS only. The global-route stage then ran on that database and was stopped at the start of its setup repair: the tree stage's database holds no wired net, where the tree route's kept database holds the wires of both trunk nets, so a later step of the stage drops the trunk's detailed route (which one was not found; in a scratch session on the kept tree-route database, estimates, extraction, legalization, a buffer insertion, `repair_design` and `global_connect` each left the wires in place). The global stage's fresh route then routed the trunk again, and on those routes the registers' mean insertion at SS read 931.4 ps against 775.3 ps, a tap's input 706.2 ps of slew at TT, setup -1,110.3 ps at SS and hold -330.8 ps at FF. No top final database exists at this commit, so the top's tables below are still those of the seventh and eighth passes, on the RTL and flow before 924b928 and the old grid, and the top's drop from the bumps is still unmeasured by sign-off.
 
