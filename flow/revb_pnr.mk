@@ -63,14 +63,14 @@ revb-base-xor-case: $(REVB_OUT)/6_final.gds $(REVB_FROM)/ddf_top/6_final.gds tes
 
 # SIGN-OFF OF B
 # make signoff also builds B's respin from A's final database and runs
-# these steps after A's, each failing the target like A's steps: B's run of
-# the sign-off command, the XOR of its base layers against A, the gate
-# count of each change, and the scan shift of B's routed top with A's
-# partitions. The chain lengths are A's, since the respin moves no cell.
+# these steps after A's, each failing the target like A's steps: the
+# respin, B's run of the sign-off command, the XOR of its base layers
+# against A, the gate count of each change, and the scan shift of B's
+# routed top with A's partitions. The chain lengths are A's, since the
+# respin moves no cell. The steps that read B need the respin.
 .PHONY: signoff-ddf_top_revb scan-shift-revb
-SIGNOFF_STEPS += signoff-ddf_top_revb revb-base-xor revb-gates scan-shift-revb
-
-signoff: $(REVB_OUT)/6_final.gds
+SIGNOFF_STEPS += revb-pnr:final-ddf_top signoff-ddf_top_revb:revb-pnr revb-base-xor:revb-pnr revb-gates \
+	scan-shift-revb:revb-pnr
 
 signoff-ddf_top_revb:
 	@mkdir -p $(SIGNOFF_OUT)

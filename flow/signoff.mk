@@ -1,25 +1,39 @@
 # SIGN-OFF
-# Every level is built to GDS first. The steps then run in this order,
-# each even when one before it failed, and the target fails at the end if
-# any did. The top's run comes after the partitions' runs, which its check
+# Each level is built to GDS, and the sign-off steps then run in this
+# order, each even when one before it failed; the target fails at the end
+# if any did (scripts/signoff_steps.sh). A step after a colon needs the
+# steps named there: where one of those failed, it is not run and counts
+# as failed. So a level whose build fails stops only the steps that read
+# it. The top's run comes after the partitions' runs, which its check
 # 'levels' reads.
-.PHONY: signoff flat-timing flat-timing-case check-targets check-targets-case signoff-verdict-case
+.PHONY: signoff signoff-steps-case flat-timing flat-timing-case check-targets check-targets-case signoff-verdict-case
 .PHONY: scan-shift-final check-hooks-final $(addprefix signoff-,$(LEVELS)) $(addprefix flat-timing-,SS TT FF)
 
 STA ?= sta
 SIGNOFF_OUT := build/signoff
-FINAL_GDS := $(foreach level,$(LEVELS),build/$(level)/6_final.gds)
-SIGNOFF_STEPS := check-power-sources $(addprefix signoff-,$(LEVELS)) flat-timing check-targets check-floorplan \
-	scan-shift-final check-hooks-final xcheck
+FINAL_STEPS := $(addprefix final-,$(LEVELS))
+comma := ,
+all_final := $(subst $(eval) ,$(comma),$(FINAL_STEPS))
+SIGNOFF_STEPS := final-ddf_bank final-ddf_sig final-ddf_top:final-ddf_bank,final-ddf_sig check-power-sources \
+	$(foreach level,$(LEVELS),signoff-$(level):final-$(level)) flat-timing:$(all_final) check-targets:$(all_final) \
+	check-floorplan scan-shift-final:$(all_final) check-hooks-final:final-ddf_top xcheck
 
-signoff: $(FINAL_GDS)
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "=== $$step"; \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; \
-	echo "SIGN-OFF PASS: $(SIGNOFF_STEPS)"
+signoff:
+	@MAKE_COMMAND='$(MAKE)' bash scripts/signoff_steps.sh $(SIGNOFF_STEPS)
+
+# Three steps of a small makefile, the first failing: the step that needs
+# it must not run, the other must, and the whole must fail with both named.
+SIGNOFF_STEPS_CASE := build/signoff_steps_case
+
+signoff-steps-case: scripts/signoff_steps.sh tests/cases/signoff_steps.mk
+	@mkdir -p $(SIGNOFF_STEPS_CASE)
+	MAKE_COMMAND='$(MAKE) -f tests/cases/signoff_steps.mk' bash scripts/signoff_steps.sh \
+		build-a check-a:build-a check-b > $(SIGNOFF_STEPS_CASE)/run.log 2>&1; \
+		status=$$?; cat $(SIGNOFF_STEPS_CASE)/run.log; test $$status -eq 1
+	grep -q '^=== check-a: not run, since build-a failed or did not run$$' $(SIGNOFF_STEPS_CASE)/run.log
+	! grep -q '^check-a ran$$' $(SIGNOFF_STEPS_CASE)/run.log
+	grep -q '^check-b ran$$' $(SIGNOFF_STEPS_CASE)/run.log
+	grep -q '^SIGN-OFF FAIL: build-a check-a$$' $(SIGNOFF_STEPS_CASE)/run.log
 
 # LEVEL RUNS
 # OPEN is accepted because it means that every failure is listed in

@@ -61,6 +61,8 @@ step floorplan-check-case make check-floorplan-case
 # Their full runs need routed levels, which CI does not build, so each is held to its failing case here.
 step check-targets-case make check-targets-case
 step signoff-verdict-case make signoff-verdict-case THREADS="$threads"
+# make signoff's step order: a step whose build failed is not run, and the others are.
+step signoff-steps-case make signoff-steps-case
 step handoff-case make handoff-case
 # The top's routing rules, which its final stage and revision B's respin call, on a small database.
 step top-wire-rules-case make top-wire-rules-case

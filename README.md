@@ -110,7 +110,7 @@ Closed:
 - Every input is buffered at its pin in placement, and every scan input by the stitch. The partitions' route stage repairs slew, capacitance, setup and hold on its fresh global routes, in a second round where the first leaves a miss; the final stage swaps the late port registers' clock cells before its setup swaps.
 - The top's drop is fed at the bumps: both top sign-off configurations carry the grid stage's bump feed points as `power.sources`, and `make signoff` first checks that they are the points of the grid that was built (`scripts/power_sources.py`, with a failing case in CI). The grid is sized for that feed (M8 and M9 straps 1.8 um wide every 6 um for each rail, an M7 pair every 4 triples), and its channel part stops 0.8 um from each partition, so that the first rail beside a partition has its vias (`runs/eleventh_pass.rst`).
 - A top wire on a reserved M7 track stops the final stage and revision B's respin stage (`flow/top_wire_rules.tcl`, with a failing case in CI); wires below M7 over a partition only warn there, since sign-off counts them.
-- `make signoff` builds revision B's respin from A's final top and runs B's full sign-off, the base-layer XOR, the gate count of each change and B's scan shift.
+- `make signoff` builds revision B's respin from A's final top and runs B's full sign-off, the base-layer XOR, the gate count of each change and B's scan shift. Its steps run in order, each even when one before it failed (`scripts/signoff_steps.sh`, with a failing case in CI): a level's build or B's respin that fails stops only the steps that read it, and is named in the closing `SIGN-OFF FAIL` line with them.
 - The eleventh pass built every level under plain make from an empty build folder: both partitions to GDS and sign-off, and the top from synthesis on their views, with no stamp held back (`make -o`).
 - Top port skew: 28.4 ps at SS against 42 ps in the seventh pass's run (28.2 ps in the sixth), and output hold passes there.
 - Top hold: the ECO stage alone repairs hold at the top, on the extracted routes of the routed top, with the kit's delay cells and up to 10% of the cells (649 buffers in the seventh pass, when the earlier stages repaired hold too), and the final stage undoes threshold swaps that take hold below zero. Hold passes at every corner and mode in the seventh pass's run (+11.6 / +8.0 / +0.05 ps at SS / TT / FF), where the sixth pass's read -33.4 ps.
@@ -149,7 +149,7 @@ The test command is
 
     bash .ci/run
 
-which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict, hand-off, top wire-rule and bump feed-point checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` at commit 9d56922 in 885 s, at 181dd93 in 984 s, at 00937b8 in 962 s, at e413b6b in 924 s, at 55b9728 in 814 s, at dff69e4 in 819 s, at 4e0eb3d in 1,058 s, at ce8d3fc in 1,062 s, at 1dbdaeb in 925 s, at a00893a in 989 s, at ce23a55 in 871 s, at 3ec2df5 in 802 s, at e9e425c in 1,353 s at cefff1a in 1,369 s (top coverage 99.6% and 99.5%, mutants 27 of 30 and 18 of 20 on the ninth pass's RTL), and, with the two new steps (`top-wire-rules-case`, `power-sources-case`), `19 passed, 0 failed` at cf18a38 in 541 s, at 85b4eee in 816 s and at 7778eac in 721 s on this machine, beside other runs (the commits after 7778eac change only the top's tree stage, which CI does not run, and documents); a run at da7996b failed the bank's placement check, which ae98c44 mended. Between e9e425c and cefff1a the commits changed revision B's sign-off configuration, the README, `runs/`, and the flow's global-route, pin-access and tree steps of the top, which CI does not run.
+which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict, sign-off step order, hand-off, top wire-rule and bump feed-point checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` at commit 9d56922 in 885 s, at 181dd93 in 984 s, at 00937b8 in 962 s, at e413b6b in 924 s, at 55b9728 in 814 s, at dff69e4 in 819 s, at 4e0eb3d in 1,058 s, at ce8d3fc in 1,062 s, at 1dbdaeb in 925 s, at a00893a in 989 s, at ce23a55 in 871 s, at 3ec2df5 in 802 s, at e9e425c in 1,353 s at cefff1a in 1,369 s (top coverage 99.6% and 99.5%, mutants 27 of 30 and 18 of 20 on the ninth pass's RTL), and, with the two new steps (`top-wire-rules-case`, `power-sources-case`), `19 passed, 0 failed` at cf18a38 in 541 s, at 85b4eee in 816 s and at 7778eac in 721 s on this machine, beside other runs (the commits after 7778eac change only the top's tree stage, which CI does not run, and documents); a run at da7996b failed the bank's placement check, which ae98c44 mended. Between e9e425c and cefff1a the commits changed revision B's sign-off configuration, the README, `runs/`, and the flow's global-route, pin-access and tree steps of the top, which CI does not run.
 
 Other targets:
 
@@ -160,7 +160,7 @@ Other targets:
 | `make views` | the partitions' abstracts and timing views, one corner a session |
 | `make cts`, `make global`, `make route`, `make final`, `make gds` | clock trees, global and detailed routing, fill and GDS of every level (a stage stops on overflow, and a partition also on timing too far off for detailed routing; violations left by the router go on to the GDS, where sign-off counts them) |
 | `make eco` | the top's ECO stage on its routed database (`flow/eco.tcl`): hold repair and a slew repair of the nets to the clock gates' SE pins on extracted wires, and a new route of the changed nets, run again (up to four times) with the net of any pin that the router finds without access point; the top's final stage reads its database (`runs/seventh_pass.rst`, `runs/eighth_pass.rst`) |
-| `make signoff` | every level to GDS and revision B's respin from A's final top, `signoff run` in full on the bank, the signature partition, the top and B (`RECORD=1` records the runs), then flat timing and the project's own checks, and for B the base-layer XOR against A, the gate count of each change and the scan shift of B's routed netlist |
+| `make signoff` | every level to GDS, `signoff run` in full on the bank, the signature partition and the top (`RECORD=1` records the runs), flat timing and the project's own checks, then revision B's respin from A's final top, B's full sign-off run, the base-layer XOR against A, the gate count of each change and the scan shift of B's routed netlist; a step whose build failed is not run and counts as failed |
 | `make handoff` | for revisions A and B: the top's GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC, and the partitions' views, into `build/handoff/A` and `build/handoff/B` |
 | `make revb-gates`, `make revb-lint` | revision B's patched sources under `build/revb`, their lint, synthesis and the gate count of each change against A (limit 30) |
 | `make revb-pnr`, `make revb-base-xor` | revision B's metal-only respin of A's final top into `build/ddf_top_revb`, and the XOR of every layer below M1 against A |
