@@ -282,6 +282,31 @@ dict for {name net} $nets {
 route_globally -end_incremental -allow_congestion -congestion_report_file $build_dir/logs/6_revb_congestion.rpt
 check_guided $nets
 
+# PIN ACCESS
+# A's database keeps the access points that its last detailed route chose,
+# and the final stage has swapped masters since. Every stored point goes,
+# as after a global route, once the global route above has used them, and
+# pin access is then found with the partitions read as core cells, as in
+# A's route and ECO stages (flow/routing_layers.tcl). Without these steps
+# the router's write-back can stop on a preferred point that the new pin
+# access does not hold (DRT-0300).
+set preferred_terminals 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[llength [$iterm getPrefAccessPoints]] > 0} {
+      $iterm clearPrefAccessPoints
+      incr preferred_terminals
+    }
+  }
+}
+set stored_points 0
+foreach point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $point
+  incr stored_points
+}
+puts "stored access points cleared: $stored_points, preferred ones on $preferred_terminals terminals"
+as_core_cells pin_access
+
 # DETAILED ROUTE
 # On a routed database the router's first three passes rip up only nets
 # without wires, and later passes repair violations on any net, so the
