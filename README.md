@@ -149,7 +149,7 @@ The test command is
 
     bash .ci/run
 
-which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict, sign-off step order, hand-off, top wire-rule and bump feed-point checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` at commit 9d56922 in 885 s, at 181dd93 in 984 s, at 00937b8 in 962 s, at e413b6b in 924 s, at 55b9728 in 814 s, at dff69e4 in 819 s, at 4e0eb3d in 1,058 s, at ce8d3fc in 1,062 s, at 1dbdaeb in 925 s, at a00893a in 989 s, at ce23a55 in 871 s, at 3ec2df5 in 802 s, at e9e425c in 1,353 s at cefff1a in 1,369 s (top coverage 99.6% and 99.5%, mutants 27 of 30 and 18 of 20 on the ninth pass's RTL), and, with the two new steps (`top-wire-rules-case`, `power-sources-case`), `19 passed, 0 failed` at cf18a38 in 541 s, at 85b4eee in 816 s and at 7778eac in 721 s on this machine, beside other runs (the commits after 7778eac change only the top's tree stage, which CI does not run, and documents); a run at da7996b failed the bank's placement check, which ae98c44 mended. Between e9e425c and cefff1a the commits changed revision B's sign-off configuration, the README, `runs/`, and the flow's global-route, pin-access and tree steps of the top, which CI does not run.
+which runs `make ci`: RTL lint, the testbench, coverage and mutation checks at every level, synthesis, the bank's global placement with its floorplan check, the four-state reset check on the netlists and the revision B kept-net check, each with its failing case, the failing cases of the floorplan, target, sign-off verdict, sign-off step order, hand-off, top wire-rule and bump feed-point checks, and the early constraint checks at every level. It prints `N passed, M failed` over its steps. A run from a fresh clone with an empty HOME ended `17 passed, 0 failed` at commit 9d56922 in 885 s, at 181dd93 in 984 s, at 00937b8 in 962 s, at e413b6b in 924 s, at 55b9728 in 814 s, at dff69e4 in 819 s, at 4e0eb3d in 1,058 s, at ce8d3fc in 1,062 s, at 1dbdaeb in 925 s, at a00893a in 989 s, at ce23a55 in 871 s, at 3ec2df5 in 802 s, at e9e425c in 1,353 s at cefff1a in 1,369 s (top coverage 99.6% and 99.5%, mutants 27 of 30 and 18 of 20 on the ninth pass's RTL), and, with the two new steps (`top-wire-rules-case`, `power-sources-case`), `19 passed, 0 failed` at cf18a38 in 541 s, at 85b4eee in 816 s and at 7778eac in 721 s on this machine, beside other runs, and, with the sign-off step-order case (`signoff-steps-case`), `20 passed, 0 failed` at 2be4f67 in 696 s, beside the build of every level; a run at da7996b failed the bank's placement check, which ae98c44 mended. Between e9e425c and cefff1a the commits changed revision B's sign-off configuration, the README, `runs/`, and the flow's global-route, pin-access and tree steps of the top, which CI does not run.
 
 Other targets:
 
