@@ -67,12 +67,14 @@ revb-base-xor-case: $(REVB_OUT)/6_final.gds $(REVB_FROM)/ddf_top/6_final.gds tes
 # respin, B's run of the sign-off command, the XOR of its base layers
 # against A, the gate count of each change, and the scan shift of B's
 # routed top with A's partitions. The chain lengths are A's, since the
-# respin moves no cell. The steps that read B need the respin.
+# respin moves no cell. The steps that read B need the respin. B's run
+# also reads B's patched sources and their synthesized netlist, which it
+# builds first.
 .PHONY: signoff-ddf_top_revb scan-shift-revb
 SIGNOFF_STEPS += revb-pnr:final-ddf_top signoff-ddf_top_revb:revb-pnr revb-base-xor:revb-pnr revb-gates \
 	scan-shift-revb:revb-pnr
 
-signoff-ddf_top_revb:
+signoff-ddf_top_revb: $(REVB_DIR)/ddf_top/1_synth.v
 	@mkdir -p $(SIGNOFF_OUT)
 	set -o pipefail; $(SIGNOFF) run signoff/ddf_top_revb.toml -D revision_a=$(REVB_FROM)/ddf_top -D revision_b=$(REVB_OUT) \
 		-D levels=$(REVB_FROM) -j $(THREADS) --out $(SIGNOFF_OUT)/ddf_top_revb $(if $(filter 1,$(RECORD)),--record) \
