@@ -143,4 +143,10 @@ top placement, wired views   ddf_top  detailed placement -17.8    -45.7         
 top tree, gated delayed      ddf_top  clock tree         stopped                    0                               thirteenth_pass.rst
 top tree, thirteenth pass    ddf_top  clock tree         -123.3   -3,430.3   -121.1 0                               thirteenth_pass.rst
 top global, thirteenth pass  ddf_top  global route       -79.4    -366.7     -117.7 0                               thirteenth_pass.rst
+top route, fourteenth pass   ddf_top  detailed route     -253.5   -9,794.9   -111.8 0        41                     fourteenth_pass.rst
+top ECO, fourteenth pass     ddf_top  detailed route     -443.4   -47,864.1  +10.0  0        631                    fourteenth_pass.rst
+top final, fourteenth pass   ddf_top  GDS                -405.8   -9,027.1   +0.8   0        631                    fourteenth_pass.rst
+top sign-off, fourteenth     ddf_top  signoff OPEN       -405.8              -7.2   0        632      5916.9        fourteenth_pass.rst
+revb respin, old script      ddf_top  detailed route     stopped                    0        DRT-0300               fourteenth_pass.rst
+revb respin, fourteenth pass ddf_top  GDS                -405.8   -9,042.1   -14.4  0        635                    fourteenth_pass.rst
 ============================ ======== ================== ======== ========== ====== ======== ======== ============= ===============================
