@@ -218,7 +218,9 @@ gates of the change           none                                      1 for th
 lost inserts at 90% occupancy Reference model, section Lost inserts in  the same section
                               revisions A and B
 pins, outline, abstract       as above                                  the same by construction
-timing, power, drop, sign-off as above                                  not yet measured
+timing, power, drop, sign-off as above                                  measured on one build, not signed off: A's
+                                                                        setup and power, hold -14.4 ps at FF on the
+                                                                        STATUS bit 2 path (README, Targets and results)
 ============================= ========================================= ==================================================
 
-B's sticky bit takes a spare flop that is already on a chain in A, so B's chains are expected to keep A's lengths. No layout figure of B has been measured yet, because its respin stage, its sign-off run and its hand-off views have not been run.
+B's sticky bit takes a spare flop that is already on a chain in A, so B's chains keep A's lengths: the scan shift of B's routed netlist passed through all nine chains. B's respin and its sign-off run have been made on one build of A (README, Targets and results); its hand-off views have not been built.
